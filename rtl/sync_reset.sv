@@ -1,0 +1,27 @@
+// Reset synchronizer with test bypass
+
+module sync_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_bypass,
+  input  logic test_rst_n,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Take the reset straight from the pin in scan
+  assign rst_out_n = test_bypass ? test_rst_n : stage2;
+
+endmodule

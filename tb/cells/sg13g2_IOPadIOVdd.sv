@@ -1,0 +1,4 @@
+// IOVdd pad model for simulation
+
+module sg13g2_IOPadIOVdd ();
+endmodule

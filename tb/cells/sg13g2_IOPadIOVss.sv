@@ -1,0 +1,4 @@
+// IOVss pad model for simulation
+
+module sg13g2_IOPadIOVss ();
+endmodule

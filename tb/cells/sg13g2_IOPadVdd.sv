@@ -1,0 +1,4 @@
+// Vdd pad model for simulation
+
+module sg13g2_IOPadVdd ();
+endmodule

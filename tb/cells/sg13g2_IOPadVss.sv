@@ -1,0 +1,4 @@
+// Vss pad model for simulation
+
+module sg13g2_IOPadVss ();
+endmodule
