@@ -1,0 +1,11 @@
+// Two-input AND model for simulation
+
+module sg13g2_and2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+
+  assign X = A && B;
+
+endmodule

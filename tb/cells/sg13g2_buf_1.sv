@@ -1,0 +1,10 @@
+// Buffer model for simulation
+
+module sg13g2_buf_1 (
+  input  logic A,
+  output logic X
+);
+
+  assign X = A;
+
+endmodule
