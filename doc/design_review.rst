@@ -1,0 +1,209 @@
+=============
+Design review
+=============
+
+The plan was read against the customer's requirements, with its budgets, pin counts, floorplan
+sizes and hazards recomputed by arithmetic, first in full (DR-1 to DR-33) and then once more
+after the fixes (R2-1 to R2-4). Each row gives the failing case, its severity, the fix now in the
+specification and the testbench run (by its ``+test=`` name) or flow check that covers it, and
+*open* marks a case that nothing covers yet.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - First SPI bits after ``rst_n`` lost to a reset synchronizer on SCLK
+     - high
+     - SPI logic reset by ``rst_n`` or ``spi_cs_n`` high, released by ``spi_cs_n`` falling
+     - +test=spi, resets
+   * - DR-2
+     - MISO launched on the falling edge misses 45 ns, no time for a table read
+     - high
+     - MISO changes on the rising edge, eight dummy cycles in a read
+     - sign-off timing of ``spi_miso`` in mode func, +test=spi
+   * - DR-3
+     - TDO sampled half a TCK period later misses 20 ns
+     - high
+     - Host samples on the next falling edge, chip last in the chain, 30 mA pad
+     - sign-off timing of ``jtag_tdo`` in every mode, +test=jtag
+   * - DR-4
+     - A 2.3 mm die leaves 1.66 mm inside the ring for a 1.77 mm core
+     - high
+     - Die = core + 2 x 0.36 mm
+     - floorplan check script
+   * - DR-5
+     - Zone loop of 7 cycles cannot close at N of 5 to 8, N = 3 overflows the coefficient RAMs
+     - high
+     - N = 4, loop schedule in the specification
+     - +test=workload (solve_cycles), solver
+   * - DR-6
+     - Never-written SRAM words drive LEDs and pixels after reset and MBIST
+     - medium
+     - Valid bits per region, LEDs off and DEFAULT_BL until valid
+     - +test=startup, mbist
+   * - DR-7
+     - A solve longer than a field delays later solves until one reads statistics being rewritten
+     - medium
+     - Request while busy dropped with OVERRUN, least field period
+     - +test=overrun
+   * - DR-8
+     - SPI table loads take about 1.4 million cycles a run
+     - medium
+     - One burst load a run, used entries only, cases back to back
+     - open
+   * - DR-9
+     - Reciprocal and panel lookups lose precision when dim
+     - medium
+     - Reciprocal on the normalized backlight, companded panel index
+     - +test=dim
+   * - DR-10
+     - 80 field-RAM reads a line exceed a short blanking, no field-RAM priority
+     - low
+     - Next line's columns computed during the current one, fixed priority
+     - +test=format (least line length)
+   * - DR-11
+     - Row-end work of the statistics limits the zone width
+     - low
+     - Least ZONE_W stated and counted in the least line length
+     - +test=format (least ZONE_W)
+   * - DR-12
+     - Latch 34 us after VSYNC lights colour c over rows of c-1
+     - low
+     - LATCH_LINE register
+     - +test=fields
+   * - DR-13
+     - SRAM read margin is 0.92 ns, not 1.2 ns
+     - low
+     - Budget corrected, capture flops at the pins, macro clocks early
+     - sign-off timing in mode func, slow corner
+   * - DR-14
+     - Reduced frames understate pixel-path power
+     - low
+     - Workload streams full-width lines with the solver running
+     - +test=workload, IR script
+   * - DR-15
+     - A 1.57 mm macro row leaves no end room, north and south pads blocked
+     - high
+     - Rows of at most 1.44 mm, 60 um inset, end channels sized
+     - floorplan check script, global-route overflow in CI
+   * - DR-16
+     - Hold cells at 2,054 macro inputs take 60 to 84% of the hold budget
+     - medium
+     - Unused byte masks tied, macro clocks 0.5 ns early
+     - hold-buffer area script
+   * - DR-17
+     - Inverted ``pnl_clk`` misses setup by up to 0.6 ns
+     - medium
+     - Forwarded in phase, hold repaired on the data
+     - sign-off timing of ``pnl_*`` in mode func
+   * - DR-18
+     - IR checked on functional power, MBIST draws more
+     - medium
+     - IR at 1.25 times the heavier run
+     - IR script (workload and mbist power)
+   * - DR-19
+     - 10 pF board load exceeds the output pads' Liberty limit
+     - low
+     - Pad pins listed with their reason in the sign-off configuration
+     - sign-off electrical check
+   * - DR-20
+     - Five 16-bit spread weights exceed a 64-bit word
+     - low
+     - Five 12-bit weights
+     - +test=dim, workload
+   * - DR-21
+     - No I/O supply on the north, one pair for 13 fast east outputs
+     - low
+     - Two I/O pairs east, north fed from the ring
+     - floorplan check script (pad sides)
+   * - DR-22
+     - Scan enable and reset bypass timed in no mode, scan-in hold unrepaired
+     - high
+     - Capture leaves them free, scan pads constrained, chains start at their pads
+     - sign-off timing in modes capture and shift, fast corner
+   * - DR-23
+     - One capture pulse on three domains makes crossings same-edge paths
+     - high
+     - One domain per capture pulse, functional crossing bounds kept
+     - sign-off timing in mode capture, fast corner
+   * - DR-24
+     - Case analysis cannot pass the SCAN decode, a floating ``test_mode`` switches test logic
+     - high
+     - ``scan_mode`` register, muxes on both, equivalence with ``test_mode`` = 0
+     - sign-off timing in modes shift and capture, equivalence check
+   * - DR-25
+     - ``rst_n`` drops SCAN, a random TAP state starts MBIST
+     - high
+     - TAP reset by TRST_N and TMS only, its core outputs cleared by ``rst_n``
+     - +test=jtag
+   * - DR-26
+     - MBIST during video sends March data to the LEDs, A_BIST_EN moves next to an access
+     - high
+     - Start resets the function and blocks the host, idle cycles, stop by request
+     - +test=mbist, wrapper assertion
+   * - DR-27
+     - A one-cycle reset bit resets one side of the FIFOs
+     - high
+     - Level bit into ``sync_reset`` in both clocks, discard until VSYNC
+     - +test=resets, fifo
+   * - DR-28
+     - Serial target copy and field writes give 7,424 cycles against 7,232
+     - medium
+     - Copy overlaps sweep 1, writes overlap sweep 8
+     - +test=workload (solve_cycles)
+   * - DR-29
+     - Long line gives zone column 16, short field leaves row 7, ZONE_W changed mid-field
+     - medium
+     - Sizes at VSYNC, greater-or-equal compares, flags, early VSYNC ignored
+     - +test=format
+   * - DR-30
+     - Stopped ``vid_clk`` leaves the LEDs lit, gaps in panel DE
+     - medium
+     - VSYNC watchdog, prefilled panel FIFO read each cycle
+     - +test=fields, fifo
+   * - DR-31
+     - Host write to a gated coefficient RAM is lost
+     - medium
+     - Macro gate opens for the host too
+     - +test=solver
+   * - DR-32
+     - LED data on the ``led_clk`` rising edge misses hold
+     - medium
+     - Data four cycles after the edge, multicycle exception
+     - sign-off timing of ``led_*`` in mode func, phase assertion
+   * - DR-33
+     - ``rst_n`` during a table write corrupts an entry, crossing entries by mode
+     - low
+     - Tables reloaded after ``rst_n``, crossing entries per mode
+     - +test=resets, sign-off crossing check
+   * - R2-1
+     - SPI port wakes mid-frame after ``rst_n`` and decodes data as a command
+     - high
+     - ``spi_hold`` until ``spi_cs_n`` is seen high
+     - +test=spi, resets
+   * - R2-2
+     - Zeros after video loss sent but never latched, as LATCH_LINE never comes
+     - medium
+     - Blank transfer latched at once
+     - +test=fields
+   * - R2-3
+     - LEDs driven from unloaded tables at power-up or after MBIST
+     - medium
+     - PIX_RESET and SOLVER_RESET 1 after ``rst_n`` and MBIST
+     - +test=startup, mbist
+   * - R2-4
+     - First sweep reads undefined iterates
+     - medium
+     - Zones not yet updated enter as 0, in RTL and model
+     - +test=solver
+
+Cases worked through without a fault include the memory capacities (stats 416 of 512 words,
+coefficients 896 of 1,024, field 384 of 512), the iterate RAM bandwidth, a solve against a
+field (7,168 of 666,667 cycles), the LED link's 2,048 bits a field, the macro area of
+1.046 mm2, the pad count per side, and the video, panel, LED and scan port budgets.
