@@ -22,6 +22,12 @@ module sync_reset (
   end
 
   // Take the reset straight from the pin in scan
-  assign rst_out_n = test_bypass ? test_rst_n : stage2;
+  // Instantiate the mux, since a mapped one may add a term that lets the pin reach every reset
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(test_rst_n),
+    .S (test_bypass),
+    .X (rst_out_n)
+  );
 
 endmodule
