@@ -54,6 +54,9 @@ read_rtl -top tcon_chip $rtl_files
 # which the crossing checks take apart by structure.
 set_keep_hierarchy sync_reset sync_bit
 
+# Keep the scan enable cell, which drives nothing until the chains are stitched
+set_dont_touch u_core.u_test_ctrl.u_scan_en
+
 # Time against the functional mode
 read_sdc -read_dir /opt/signoff $sdc_file
 

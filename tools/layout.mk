@@ -1,0 +1,3 @@
+# Layout tool
+
+export OPENROAD_EXE = /usr/local/bin/laypnr
