@@ -1,0 +1,88 @@
+# Layout flow
+
+FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(dir $(FLOW_MK))/..)
+include $(PROJECT_DIR)/tools/layout.mk
+
+LAYOUT_WORK ?= $(PROJECT_DIR)/build/tcon
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tcon/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/ihp-sg13g2/tcon/base
+NETLIST ?= build/tcon/synth/tcon_chip.v
+SDC ?= constraints/flow.sdc
+NUM_CORES ?= 8
+
+# Run the stock flow on the synthesized netlist
+# The -o flags keep make from synthesizing again.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-netlist floorplan place cts route final gds place-report check-floorplan \
+  clean-floorplan clean-place clean-cts clean-route clean-final
+
+# Take the netlist and constraints into the flow
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	cp $(NETLIST) $@
+
+# The constraints source their parts from their own folder, so the flow reads them in place
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(SDC)
+	mkdir -p $(LAYOUT_RESULTS)
+	echo "source $(abspath $(SDC))" > $@
+
+layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Stages, each leaving its database in the results folder
+floorplan: layout-netlist
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) -f $(FLOW_MK) place-report
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+gds: final
+	$(ORFS) gds
+
+# Write the placed DEF, its figures and a picture
+# The picture needs OpenROAD's own viewer.
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+	  TCON_REPORT_SDC=$(abspath $(SDC)) TCON_FUNC_VIEW=0 TCON_ROUTE_CHECK=1 \
+	  TCON_PLACED_DEF=$(LAYOUT_WORK)/placed.def TCON_FIGURES=$(LAYOUT_WORK)/placed_figures.txt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_flow_func \
+	  TCON_REPORT_SDC=$(abspath $(SDC)) TCON_FUNC_VIEW=1 TCON_ROUTE_CHECK=0 \
+	  TCON_FIGURES=$(LAYOUT_WORK)/placed_figures_flow_func.txt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_func \
+	  TCON_REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc TCON_FUNC_VIEW=0 TCON_ROUTE_CHECK=0 \
+	  TCON_FIGURES=$(LAYOUT_WORK)/placed_figures_func.txt
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  TCON_PLACED_DEF=$(LAYOUT_WORK)/placed.def TCON_PICTURE=$(LAYOUT_WORK)/placed.png
+
+# Hold the placed design to the floorplan and scan targets
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+check-floorplan:
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(LAYOUT_WORK)/placed.def \
+	  --config $(PROJECT_DIR)/flow/config.mk --global-route $(PROJECT_DIR)/flow/global_route.tcl \
+	  --lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef --lef $(PLATFORM_LEF_DIR)/sg13g2_io.lef \
+	  --lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef \
+	  $(foreach m,256x48 512x16 512x32 512x64,--lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+
+# Restart from a stage
+clean-floorplan clean-place clean-cts clean-route: clean-%:
+	$(ORFS) clean_$*
+
+clean-final:
+	$(ORFS) clean_finish

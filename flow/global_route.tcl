@@ -1,0 +1,11 @@
+# Global routing layers
+
+source [file join [file dirname [info script]] constraints.tcl]
+
+set_routing_layers -signal Metal2-Metal5
+
+# Leave Metal2 mostly to pin access, which keeps detailed routing short
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
