@@ -10,7 +10,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/tcon_chip.v
 SYNTH_SDC ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck eqcheck-placed
 
 # Synthesize at the slow corner against the functional constraints
 synth: $(SYNTH_NETLIST)
@@ -31,3 +31,16 @@ eqcheck: $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/tcon_chip.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQ_DIR)/in/
 	sed 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tools/eqcheck.yml > $(EQ_DIR)/job.yml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yml
+
+# Prove the placed netlist, with its scan chains, against the RTL
+# test_mode held low keeps every scan multiplexer on its functional input.
+PLACED_NETLIST ?= $(BUILD)/tcon/placed.v
+EQ_PLACED_DIR = $(realpath $(SYNTH_DIR))/eqcheck_placed
+
+eqcheck-placed: $(SYNTH_NETLIST)
+	rm -rf $(EQ_PLACED_DIR)
+	mkdir -p $(EQ_PLACED_DIR)/in
+	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQ_PLACED_DIR)/in/
+	cp $(PLACED_NETLIST) $(EQ_PLACED_DIR)/in/tcon_chip.v
+	sed 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tools/eqcheck.yml > $(EQ_PLACED_DIR)/job.yml
+	cd $(EQ_PLACED_DIR) && $(EQCHECK) --config job.yml
