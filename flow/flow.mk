@@ -86,3 +86,15 @@ clean-floorplan clean-place clean-cts clean-route: clean-%:
 
 clean-final:
 	$(ORFS) clean_finish
+
+# Gate the placed design for continuous integration: constraints that match nothing,
+# unconstrained endpoints, illegal macros and unconnected supplies
+GATE_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+place-gate:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/place_gate.tcl RUN_LOG_NAME_STEM=place_gate \
+	  TCON_GATE_SDC=$(GATE_SDC) TCON_GATE_LOG=$(LAYOUT_WORK)/place_gate_sdc.log
+
+# Write the placed netlist, with scan, for the equivalence check
+placed-netlist:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
+	  TCON_NETLIST_DB=$(LAYOUT_RESULTS)/3_place.odb TCON_NETLIST_OUT=$(LAYOUT_WORK)/placed.v

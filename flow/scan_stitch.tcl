@@ -401,6 +401,9 @@ if { $spread > 2.0 } {
   utl::error FLW 407 "Chain lengths $shortest to $longest differ by [format %.2f $spread]%"
 }
 
+# Join the new latches and ties to the supplies
+global_connect
+
 # Write the chain report
 set summary [format "chains %d flops %d shortest %d longest %d spread_pct %.2f lockups %d" \
   $chain_count $flop_count $shortest $longest $spread $lockup_total]
