@@ -20,27 +20,31 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
 
-# Prove the netlist against the RTL with test_mode held low
-# The checker refuses paths through links and inputs in its own folder, so the
-# job runs in the real folder with its inputs one level down.
-EQ_DIR = $(realpath $(SYNTH_DIR))/eqcheck
+# Prove a netlist against the RTL in function mode: $(1) is the netlist, $(2) the run folder
+# The checker refuses paths through links and inputs in its own folder, so the job runs in the
+# real folder with its inputs one level down. The I/O library is copied without its pad_cell
+# flags, because eqcheck reads a flagged pad as a box and a constant on test_mode would then
+# stop at its pad.
+IO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
+define prove_netlist
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(2)/in/
+	cp $(1) $(2)/in/tcon_chip.v
+	sed '/^[[:space:]]*pad_cell[[:space:]]*:/d' $(IO_LIBERTY) > $(2)/in/sg13g2_io_logic.lib
+	! grep -n pad_cell $(2)/in/sg13g2_io_logic.lib
+	grep -q 'cell *( *"*sg13g2_IOPadIn"* *)' $(2)/in/sg13g2_io_logic.lib
+	sed -e 's|\$$PDK_ROOT|$(PDK_ROOT)|g' -e 's|\$$THREADS|$(THREADS)|g' tools/eqcheck.yml > $(2)/job.yml
+	cd $(2) && $(EQCHECK) --config job.yml
+endef
+
+# Prove the synthesized netlist
 eqcheck: $(SYNTH_NETLIST)
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	cp -r $(SYNTH_DIR)/tcon_chip.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQ_DIR)/in/
-	sed 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tools/eqcheck.yml > $(EQ_DIR)/job.yml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yml
+	$(call prove_netlist,$(SYNTH_NETLIST),$(realpath $(SYNTH_DIR))/eqcheck)
 
-# Prove the placed netlist, with its scan chains, against the RTL
-# test_mode held low keeps every scan multiplexer on its functional input.
+# Prove the placed netlist, with its scan chains
 PLACED_NETLIST ?= $(BUILD)/tcon/placed.v
-EQ_PLACED_DIR = $(realpath $(SYNTH_DIR))/eqcheck_placed
 
 eqcheck-placed: $(SYNTH_NETLIST)
-	rm -rf $(EQ_PLACED_DIR)
-	mkdir -p $(EQ_PLACED_DIR)/in
-	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQ_PLACED_DIR)/in/
-	cp $(PLACED_NETLIST) $(EQ_PLACED_DIR)/in/tcon_chip.v
-	sed 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tools/eqcheck.yml > $(EQ_PLACED_DIR)/job.yml
-	cd $(EQ_PLACED_DIR) && $(EQCHECK) --config job.yml
+	$(call prove_netlist,$(PLACED_NETLIST),$(realpath $(SYNTH_DIR))/eqcheck_placed)
