@@ -1,0 +1,231 @@
+// MBIST run through the TAP on the chip netlist
+
+`timescale 1ns / 1ps
+
+module mbist_tap_tb;
+
+  localparam realtime CLK_PERIOD = 8.333;
+  localparam realtime VID_CLK_PERIOD = 13.333;
+  localparam realtime TCK_PERIOD = 50.0;
+  localparam int MACROS = 11;
+
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        test_mode = 0;
+  logic        vid_clk = 0;
+  logic [23:0] vid_data = '0;
+  logic        vid_de = 0;
+  logic        vid_hsync = 0;
+  logic        vid_vsync = 0;
+  logic        spi_sclk = 0;
+  logic        spi_cs_n = 1;
+  logic        spi_mosi = 0;
+  logic        jtag_tck = 0;
+  logic        jtag_tms = 1;
+  logic        jtag_tdi = 0;
+  logic        jtag_trst_n = 0;
+
+  wire         pnl_clk;
+  wire  [7:0]  pnl_data;
+  wire  [1:0]  pnl_field;
+  wire         pnl_de;
+  wire         pnl_hsync;
+  wire         pnl_vsync;
+  wire         led_clk;
+  wire  [3:0]  led_data;
+  wire         led_latch;
+  wire         spi_miso;
+  wire         jtag_tdo;
+
+  tcon_chip dut (.*);
+
+  always #(CLK_PERIOD / 2) clk = !clk;
+  always #(VID_CLK_PERIOD / 2) vid_clk = !vid_clk;
+
+  int errors = 0;
+
+  // Step TCK once: TDO is taken before the rising edge
+  task automatic tck_cycle(input logic tms, input logic tdi, output logic tdo);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    #(TCK_PERIOD / 2);
+    tdo = jtag_tdo;
+    jtag_tck = 1;
+    #(TCK_PERIOD / 2);
+    jtag_tck = 0;
+  endtask
+
+  // Shift one register from Run-Test/Idle through Update and back to Run-Test/Idle
+  task automatic tap_shift(input logic ir, input int length, input logic [31:0] data_in,
+                           output logic [31:0] data_out);
+    logic tdo;
+    data_out = 'x;
+    tck_cycle(1, 0, tdo);
+    if (ir) begin
+      tck_cycle(1, 0, tdo);
+    end
+    tck_cycle(0, 0, tdo);
+    tck_cycle(0, 0, tdo);
+    for (int index = 0; index < length; index++) begin
+      tck_cycle(index == length - 1, data_in[index], tdo);
+      data_out[index] = tdo;
+    end
+    tck_cycle(1, 0, tdo);
+    tck_cycle(0, 0, tdo);
+  endtask
+
+  task automatic load_instruction(input logic [3:0] code);
+    logic [31:0] captured;
+    tap_shift(1, 4, {28'd0, code}, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      $display("mbist: ERROR Capture-IR read %b, expected 0001", captured[3:0]);
+      errors++;
+    end
+  endtask
+
+  initial begin
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic        tdo;
+    int          expect_macro;
+    int          expect_address;
+    logic [10:0] expect_fail;
+    bit          seen_running;
+    realtime     start_time;
+    realtime     done_time;
+    int          polls;
+    string       stop_kind;
+    bit          stopped;
+    realtime     stop_time;
+
+    $timeformat(-9, 0, " ns", 0);
+    expect_macro = -1;
+    expect_address = 0;
+    void'($value$plusargs("expect_macro=%d", expect_macro));
+    void'($value$plusargs("expect_address=%h", expect_address));
+    expect_fail = (expect_macro >= 0) ? 11'(1) << expect_macro : '0;
+    stop_kind = "";
+    void'($value$plusargs("stop=%s", stop_kind));
+    stopped = 0;
+
+    // Reset at the minimum lengths with the clocks running
+    #100;
+    jtag_trst_n = 1;
+    #900;
+    rst_n = 1;
+    #2000;
+    tck_cycle(0, 0, tdo);
+
+    // Check the length of MBIST_CTRL: a marker must come out behind its 2 bits, and START stays 0
+    load_instruction(4'b1000);
+    tap_shift(0, 8, 32'b00_110101, unused);
+    if (unused[7:0] !== 8'b110101_00) begin
+      $display("mbist: ERROR MBIST_CTRL shifted out %b, expected 11010100 for a 2-bit register", unused[7:0]);
+      errors++;
+    end
+
+    // Start March C- with MBIST_CTRL.START
+    tap_shift(0, 2, 32'b01, unused);
+    start_time = $realtime;
+    $display("mbist: %t: START written", $realtime);
+
+    // Poll MBIST_STATUS until DONE
+    load_instruction(4'b1001);
+    seen_running = 0;
+    polls = 0;
+    do begin
+      #5000;
+      tap_shift(0, 27, '0, status);
+      polls++;
+      $display("mbist: %t: status %07h done %b running %b fail %011b", $realtime, status[26:0],
+               status[0], status[1], status[12:2]);
+      if (status[1] === 1'b1) begin
+        seen_running = 1;
+      end
+
+      // Ask a running test to stop, by STOP_REQ or by the TAP reset
+      if (stop_kind != "" && !stopped && status[1] === 1'b1) begin
+        stopped = 1;
+        stop_time = $realtime;
+        if (stop_kind == "trst") begin
+          jtag_trst_n = 0;
+          #(TCK_PERIOD);
+          jtag_trst_n = 1;
+          tck_cycle(0, 0, tdo);
+        end else begin
+          load_instruction(4'b1000);
+          tap_shift(0, 2, 32'b10, unused);
+        end
+        $display("mbist: %t: stop requested by %s", $realtime, stop_kind == "trst" ? "jtag_trst_n" : "STOP_REQ");
+        load_instruction(4'b1001);
+      end
+    end while (status[0] !== 1'b1 && polls < 40);
+    done_time = $realtime;
+
+    if (stop_kind != "") begin
+      if (!stopped || done_time - start_time > 35000.0) begin
+        $display("mbist: ERROR the stop did not end the run early");
+        errors++;
+      end else begin
+        $display("mbist: DONE seen %0.1f us after the stop request", (done_time - stop_time) / 1000.0);
+      end
+    end
+
+    // Read the status once more: it must hold, with a marker behind its 27 bits
+    tap_shift(0, 32, 32'b10011, unused);
+    if (unused[26:0] !== status[26:0] || unused[31:27] !== 5'b10011) begin
+      $display("mbist: ERROR second status read %b, expected the marker 10011 behind %b", unused, status[26:0]);
+      errors++;
+    end
+
+    // Judge the final status
+    if (status[0] !== 1'b1) begin
+      $display("mbist: ERROR DONE not seen after %0d polls", polls);
+      errors++;
+    end
+    if (!seen_running) begin
+      $display("mbist: ERROR RUNNING never seen");
+      errors++;
+    end
+    if ($isunknown(status[26:0])) begin
+      $display("mbist: ERROR status holds unknown bits: %b", status[26:0]);
+      errors++;
+    end
+    if (status[1] !== 1'b0) begin
+      $display("mbist: ERROR RUNNING still set with DONE");
+      errors++;
+    end
+    if (status[12:2] !== expect_fail) begin
+      $display("mbist: ERROR FAIL is %011b, expected %011b", status[12:2], expect_fail);
+      errors++;
+    end
+    if (status[26] !== (expect_macro >= 0)) begin
+      $display("mbist: ERROR ANY_FAIL is %b", status[26]);
+      errors++;
+    end
+    if (expect_macro >= 0 && (status[25:22] !== 4'(expect_macro) || status[21:13] !== 9'(expect_address))) begin
+      $display("mbist: ERROR first fail macro %0d address 0x%03h, expected macro %0d address 0x%03h",
+               status[25:22], status[21:13], expect_macro, expect_address);
+      errors++;
+    end
+    $display("mbist: DONE %b ANY_FAIL %b FAIL %011b first fail macro %0d address 0x%03h, %0.1f us after START",
+             status[0], status[26], status[12:2], status[25:22], status[21:13],
+             (done_time - start_time) / 1000.0);
+
+    if (errors == 0) begin
+      $display("MBIST PASS");
+    end else begin
+      $display("MBIST FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #1ms;
+    $display("mbist: ERROR watchdog expired");
+    $display("MBIST FAIL");
+    $finish;
+  end
+
+endmodule
