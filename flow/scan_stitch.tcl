@@ -367,7 +367,7 @@ foreach k [lsort -integer [array names members]] {
       set name "scan_lockup_${k}_$lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-      set tie_net [odb::dbNet_create $block "${name}_tie"]
+      set tie_net [odb::dbNet_create $block "${name}_high"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net

@@ -44,7 +44,8 @@ module compensate
   logic [STAGES:1] valid_q;
   logic [STAGES:0] in_grid;
   logic [1:0]      colour [STAGES+1];
-  logic [15:0]     lin [5];
+  logic [15:0]     lin_in;
+  logic [15:0]     lin [1:4];
 
   logic [4:0]      lead;
   logic [15:0]     normal;
@@ -95,7 +96,7 @@ module compensate
   always_ff @(posedge clk) begin
     in_grid[0] <= dg_in_grid;
     colour[0] <= dg_colour;
-    lin[0] <= dg_lin;
+    lin_in <= dg_lin;
     for (int s = 1; s <= STAGES; s++) begin
       in_grid[s] <= in_grid[s-1];
       colour[s] <= colour[s-1];
@@ -128,8 +129,8 @@ module compensate
     recip_frac[0] <= normal[5:0];
     shift[0] <= lead[3:0];
     dark[0] <= bl_value == 16'd0;
-    lin[1] <= lin[0];
-    lin_zero[0] <= lin[0] == 16'd0;
+    lin[1] <= lin_in;
+    lin_zero[0] <= lin_in == 16'd0;
     for (int s = 1; s < 5; s++) begin
       shift[s] <= shift[s-1];
       dark[s] <= dark[s-1];
