@@ -81,7 +81,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=resets",
+      "+test=spi",
+      "+test=fields",
+      "+test=fifo",
+      "+test=overrun",
+      "+test=startup",
+      "+test=dim",
+      "+test=solver",
+      "+test=format",
+      "+test=jtag"
     ]
   },
   "spec": "doc/spec.rst",

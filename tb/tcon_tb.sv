@@ -1,0 +1,1844 @@
+// Wulfenite-TCON chip testbench
+`timescale 1ns/1ps
+
+module tcon_tb;
+
+  import tcon_model_pkg::*;
+
+  // Chip pins
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        test_mode = 0;
+  logic        vid_clk = 0;
+  logic [23:0] vid_data = 0;
+  logic        vid_de = 0;
+  logic        vid_hsync = 0;
+  logic        vid_vsync = 0;
+  wire         pnl_clk;
+  wire  [7:0]  pnl_data;
+  wire  [1:0]  pnl_field;
+  wire         pnl_de;
+  wire         pnl_hsync;
+  wire         pnl_vsync;
+  wire         led_clk;
+  wire  [3:0]  led_data;
+  wire         led_latch;
+  logic        spi_sclk = 0;
+  logic        spi_cs_n = 1;
+  logic        spi_mosi = 0;
+  wire         spi_miso;
+  logic        jtag_tck = 0;
+  logic        jtag_tms = 1;
+  logic        jtag_tdi = 0;
+  logic        jtag_trst_n = 0;
+  wire         jtag_tdo;
+
+  tcon_chip dut (.*);
+
+  tcon_panel_monitor pmon (
+    .vid_clk, .vid_de, .vid_hsync, .vid_vsync,
+    .pnl_clk, .pnl_data, .pnl_field, .pnl_de, .pnl_hsync, .pnl_vsync
+  );
+
+  tcon_led_monitor lmon (.clk, .rst_n, .led_clk, .led_data, .led_latch);
+
+  // Register map
+  localparam int REG_ID = 16'h0000;
+  localparam int REG_CONFIG = 16'h0001;
+  localparam int REG_CONTROL = 16'h0002;
+  localparam int REG_STATUS = 16'h0003;
+  localparam int REG_FLAGS = 16'h0004;
+  localparam int REG_ZONE_SIZE = 16'h0005;
+  localparam int REG_MEAN_MUL = 16'h0006;
+  localparam int REG_TARGET_MIX = 16'h0007;
+  localparam int REG_DEFAULT_BL = 16'h0008;
+  localparam int REG_LATCH_LINE = 16'h0009;
+  localparam int REG_VSYNC_TIMEOUT = 16'h000A;
+  localparam int REG_SOLVE_CYCLES = 16'h000B;
+  localparam int BASE_DEGAMMA = 16'h1000;
+  localparam int BASE_COEF = 16'h2000;
+  localparam int BASE_SPREAD = 16'h3000;
+  localparam int BASE_RECIP = 16'h4000;
+  localparam int BASE_PANEL = 16'h5000;
+
+  localparam int FLAG_OVERRUN = 0;
+  localparam int FLAG_SHORT_LINE = 1;
+  localparam int FLAG_LONG_LINE = 2;
+  localparam int FLAG_SHORT_FIELD = 3;
+  localparam int FLAG_LONG_FIELD = 4;
+  localparam int FLAG_EARLY_VSYNC = 5;
+  localparam int FLAG_VIDEO_TIMEOUT = 6;
+  localparam int FLAG_PANEL_UNDERFLOW = 7;
+
+  localparam bit [31:0] CHIP_ID = 32'h54434F4E;
+  localparam bit [31:0] IDCODE = 32'h1057C0DB;
+
+  // Pixel codes that pictures use
+  localparam int PALETTE_SIZE = 12;
+  localparam bit [7:0] PALETTE [PALETTE_SIZE] = '{8'd0, 8'd12, 8'd30, 8'd56, 8'd80, 8'd100,
+                                                 8'd128, 8'd150, 8'd180, 8'd210, 8'd235, 8'd255};
+
+  tcon_model model;
+  tcon_schedule sched;
+  string test_name;
+  real clk_period = 8.333;
+  real vid_period = 13.333;
+  bit vid_run = 1;
+  int errors = 0;
+  longint clk_cycles = 0;
+  int mac_lanes = 4;
+  int solve_cycles_seen = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("ERROR: %s (t=%0t)", text, $realtime);
+  endfunction
+
+  function automatic void check_equal(string what, longint got, longint want);
+    if (got != want) fail($sformatf("%s = %0h, expected %0h", what, got, want));
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #1.7;
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) clk_cycles++;
+
+  initial begin
+    #3.1;
+    forever begin
+      if (!vid_run) wait (vid_run);
+      #(vid_period / 2.0) vid_clk = 1;
+      #(vid_period / 2.0) vid_clk = 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // SPI host, mode 0, 10 MHz
+
+  bit spi_busy = 0;
+
+  task automatic spi_lock();
+    while (spi_busy) #100;
+    spi_busy = 1;
+  endtask
+
+  task automatic spi_unlock();
+    spi_busy = 0;
+  endtask
+
+  // One SCLK period: MOSI set in the low phase, MISO taken just before the rising edge
+  task automatic spi_clock(bit mosi, output bit miso);
+    spi_mosi = mosi;
+    #50;
+    miso = spi_miso;
+    spi_sclk = 1;
+    #50;
+    spi_sclk = 0;
+  endtask
+
+  task automatic spi_header(bit [7:0] command, bit [15:0] addr);
+    bit unused;
+    spi_cs_n = 0;
+    #50;
+    for (int i = 7; i >= 0; i--) spi_clock(command[i], unused);
+    for (int i = 15; i >= 0; i--) spi_clock(addr[i], unused);
+  endtask
+
+  task automatic spi_end();
+    #50;
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    #200;
+  endtask
+
+  task automatic spi_write(bit [15:0] addr, bit [31:0] words [$]);
+    bit unused;
+    spi_lock();
+    spi_header(8'h02, addr);
+    foreach (words[w])
+      for (int i = 31; i >= 0; i--) spi_clock(words[w][i], unused);
+    spi_end();
+    spi_unlock();
+  endtask
+
+  task automatic spi_read(bit [15:0] addr, int count, output bit [31:0] words [$]);
+    bit unused;
+    bit [31:0] word;
+    words.delete();
+    spi_lock();
+    spi_header(8'h03, addr);
+    for (int i = 0; i < 8; i++) spi_clock(1'b0, unused);
+    for (int w = 0; w < count; w++) begin
+      for (int i = 31; i >= 0; i--) spi_clock(1'b0, word[i]);
+      words.push_back(word);
+    end
+    spi_end();
+    spi_unlock();
+  endtask
+
+  task automatic reg_write(bit [15:0] addr, bit [31:0] value);
+    bit [31:0] words [$];
+    words.push_back(value);
+    spi_write(addr, words);
+  endtask
+
+  task automatic reg_read(bit [15:0] addr, output bit [31:0] value);
+    bit [31:0] words [$];
+    spi_read(addr, 1, words);
+    value = words[0];
+  endtask
+
+  task automatic reg_expect(string name, bit [15:0] addr, bit [31:0] want, bit [31:0] mask = '1);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) != (want & mask))
+      fail($sformatf("%s read %08h, expected %08h (mask %08h)", name, value, want, mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // JTAG host, 20 MHz; TDO taken at the next falling edge
+
+  task automatic tck_cycle(bit tms, bit tdi, output bit tdo_seen);
+    tdo_seen = jtag_tdo;
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    jtag_tck = 0;
+    #25;
+    jtag_tck = 1;
+    #25;
+  endtask
+
+  task automatic tap_reset_trst();
+    bit unused;
+    jtag_trst_n = 0;
+    #60;
+    jtag_trst_n = 1;
+  endtask
+
+  task automatic tap_idle(int cycles);
+    bit unused;
+    for (int i = 0; i < cycles; i++) tck_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift n bits LSB first from Run-Test/Idle through IR or DR and back
+  task automatic tap_shift(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
+    bit seen;
+    data_out = 0;
+    tck_cycle(1'b1, 1'b0, seen);
+    if (ir) tck_cycle(1'b1, 1'b0, seen);
+    tck_cycle(1'b0, 1'b0, seen);
+    tck_cycle(1'b0, 1'b0, seen);
+    for (int i = 0; i < length; i++) begin
+      tck_cycle(i == length - 1, data_in[i], seen);
+      if (i > 0) data_out[i-1] = seen;
+    end
+    tck_cycle(1'b1, 1'b0, seen);
+    data_out[length-1] = seen;
+    tck_cycle(1'b0, 1'b0, seen);
+  endtask
+
+  task automatic tap_ir(bit [3:0] instruction, output bit [3:0] captured);
+    bit [63:0] out;
+    tap_shift(1'b1, 4, 64'(instruction), out);
+    captured = out[3:0];
+  endtask
+
+  task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out);
+    tap_shift(1'b0, length, data_in, data_out);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pictures
+
+  function automatic int hash(int a, int b, int c);
+    int h;
+    h = a * 73856093 ^ b * 19349663 ^ c * 83492791;
+    h = h ^ (h >>> 13);
+    h = h * 1274126177;
+    return (h ^ (h >>> 16)) & 32'h7FFF_FFFF;
+  endfunction
+
+  // Picture kinds: 0 black, 1 some zones lit, 2 every zone lit, 3 dim, 4 one lit row,
+  // 5 bright zones beside dim ones
+  function automatic bit lit_zone(int kind, int picture, int zone);
+    case (kind)
+      0: return 0;
+      1: return (hash(picture, zone, 1) % 24) == 0;
+      4: return zone == 0 || (zone >= 50 && zone < 56);
+      default: return (hash(picture / 4, zone, 2) % 11) == 0 || (zone >= 69 && zone < 73);
+    endcase
+  endfunction
+
+  function automatic bit [23:0] picture_pixel(int picture, int x, int y, int zone_w, int zone_h);
+    int kind;
+    int zone;
+    int ux;
+    int uy;
+    bit [23:0] px;
+    int idx;
+    kind = picture / 100;
+    if (x >= 16 * zone_w || y >= 8 * zone_h)
+      return {PALETTE[hash(x, y, 7) % PALETTE_SIZE], PALETTE[hash(x, y, 8) % PALETTE_SIZE],
+              PALETTE[hash(x, y, 9) % PALETTE_SIZE]};
+    zone = (y / zone_h) * 16 + x / zone_w;
+    ux = x % zone_w;
+    uy = y % zone_h;
+    if (!lit_zone(kind, picture, zone)) return 24'h0;
+    for (int c = 0; c < 3; c++) begin
+      case (kind)
+        3: idx = (hash(picture, zone, c) % 3);
+        5: idx = ((zone % 2) == 0) ? 9 + hash(picture, zone, c) % 3 : 1 + hash(picture, zone, c) % 2;
+        default: idx = 1 + hash(picture, zone, c) % (PALETTE_SIZE - 1);
+      endcase
+      // One brighter pixel per zone, so that max and mean differ
+      if (ux == 1 && uy == 0 && idx < PALETTE_SIZE - 2) idx += 2;
+      // A dark pixel in the lit zone
+      if (ux == 0 && uy == (zone_h > 1 ? 1 : 0)) idx = 0;
+      px[8*(2-c) +: 8] = PALETTE[idx];
+    end
+    return px;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Table contents
+
+  int spread_style = 0;
+  int coef_style = 0;
+
+  function automatic bit [15:0] coupling(int style, int z, int pos);
+    int dy;
+    int dx;
+    dy = pos / 5 - 2;
+    dx = pos % 5 - 2;
+    case (style)
+      // Strong left neighbour
+      1: begin
+        if (dy == 0 && dx == -1) return 16'd58982;
+        if (dy == 0 && dx == 1) return 16'd3277;
+        return (dy == 0 || dx == 0) ? 16'd655 : 16'd0;
+      end
+      // Later zones only, where the first sweep's start value decides
+      2: begin
+        if (dy == 0 && dx == 1) return 16'd26214;
+        if (dy == 1 && dx == 0) return 16'd19661;
+        return 16'd0;
+      end
+      default: begin
+        int w;
+        w = 6000 >> (2 * (dx < 0 ? -dx : dx) + 2 * (dy < 0 ? -dy : dy));
+        return 16'(w + (hash(z, pos, 3) % 64));
+      end
+    endcase
+  endfunction
+
+  function automatic bit [15:0] self_reciprocal(int style, int z);
+    return 16'(4096 + (style == 0 ? hash(z, 5, 5) % 800 : 0));
+  endfunction
+
+  function automatic bit [63:0] coef_entry(int style, int z, int k);
+    bit [63:0] word;
+    int slot;
+    word = 0;
+    for (int s = 0; s < 4; s++) begin
+      slot = 4 * k + s;
+      if (slot < 24) word[16*s +: 16] = coupling(style, z, tcon_model::slot_position(slot));
+      else if (slot == 24) word[16*s +: 16] = self_reciprocal(style, z);
+    end
+    return word;
+  endfunction
+
+  function automatic void fill_model_tables();
+    for (int i = 0; i < 256; i++) model.degamma[i] = tcon_model::make_degamma(i);
+    for (int z = 0; z < 128; z++)
+      for (int k = 0; k < 7; k++) model.coef[7*z + k] = coef_entry(coef_style, z, k);
+    for (int i = 896; i < 1024; i++) model.coef[i] = 0;
+    for (int i = 0; i < 512; i++) begin
+      model.recip[i] = tcon_model::make_recip(i);
+      model.panel[i] = tcon_model::make_panel(i);
+      model.spread[i] = 0;
+    end
+    for (int i = 0; i < 128; i++) begin
+      if (spread_style == 0) begin
+        model.spread[i] = tcon_model::identity_profile();
+        model.spread[256 + i] = tcon_model::identity_profile();
+      end else begin
+        model.spread[i] = tcon_model::make_profile(0.0, 0.75);
+        model.spread[256 + i] = tcon_model::make_profile(0.0, 0.65);
+      end
+    end
+  endfunction
+
+  // Profiles that follow the in-zone position need the zone size
+  function automatic void fill_spread(int zone_w, int zone_h);
+    if (spread_style == 0) return;
+    for (int ux = 0; ux < zone_w; ux++)
+      model.spread[ux] = tcon_model::make_profile((ux + 0.5) / zone_w - 0.5, 0.75);
+    for (int uy = 0; uy < zone_h; uy++)
+      model.spread[256 + uy] = tcon_model::make_profile((uy + 0.5) / zone_h - 0.5, 0.65);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Table loading through SPI bursts
+
+  int words_loaded = 0;
+
+  task automatic burst_write(int base, int first, int count, int table_kind);
+    bit [31:0] words [$];
+    bit [63:0] value;
+    for (int e = first; e < first + count; e++) begin
+      case (table_kind)
+        0: begin value = 64'(model.degamma[e]); model.degamma_set[e] = 1; end
+        1: begin value = model.coef[e]; model.coef_set[e] = 1; end
+        2: begin value = model.spread[e]; model.spread_set[e] = 1; end
+        3: begin value = 64'(model.recip[e]); model.recip_set[e] = 1; end
+        default: begin value = model.panel[e]; model.panel_set[e] = 1; end
+      endcase
+      words.push_back(value[31:0]);
+      words.push_back(value[63:32]);
+    end
+    // A 32-bit table takes its even addresses only, so a burst ends on one
+    if (table_kind == 3) void'(words.pop_back());
+    spi_write(16'(base + 2 * first), words);
+    words_loaded += words.size();
+  endtask
+
+  function automatic bit needed(int table_kind, int e);
+    case (table_kind)
+      0: return model.degamma_need[e] && !model.degamma_set[e];
+      1: return model.coef_need[e] && !model.coef_set[e];
+      2: return model.spread_need[e] && !model.spread_set[e];
+      3: return model.recip_need[e] && !model.recip_set[e];
+      default: return model.panel_need[e] && !model.panel_set[e];
+    endcase
+  endfunction
+
+  task automatic load_needed();
+    int bases [5] = '{BASE_DEGAMMA, BASE_COEF, BASE_SPREAD, BASE_RECIP, BASE_PANEL};
+    int sizes [5] = '{256, 1024, 512, 512, 512};
+    int first;
+    int start_words;
+    start_words = words_loaded;
+    for (int t = 0; t < 5; t++) begin
+      first = -1;
+      for (int e = 0; e <= sizes[t]; e++) begin
+        if (e < sizes[t] && needed(t, e)) begin
+          if (first < 0) first = e;
+        end else if (first >= 0) begin
+          burst_write(bases[t], first, e - first, t);
+          first = -1;
+        end
+      end
+    end
+    $display("tables: %0d SPI words loaded (t=%0t)", words_loaded - start_words, $realtime);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Video source and the field schedule
+
+  // Register values as the chip holds them
+  int zone_w_reg = 40;
+  int zone_h_reg = 60;
+  int latch_line_reg = 0;
+  bit pix_held = 1;
+  bit solver_held = 1;
+
+  // Format: vid_clk cycles per line, lines per field, first DE line, DE lines
+  int fmt_h_total = 160;
+  int fmt_h_start = 16;
+  int fmt_lines = 52;
+  int fmt_v_start = 6;
+  int fmt_active = 32;
+  int fmt_len = -1;
+  int fmt_early_vsync_line = -1;
+  int len_line [$];
+  int len_value [$];
+
+  int pictures [$];
+  int picture_index = 0;
+  int cur_picture = 0;
+  bit video_on = 0;
+  int fields_sent = 0;
+
+  field_context cur_ctx;
+  int cur_y = 0;
+  realtime t_field_start = 0;
+  realtime t_latch_line = -1;
+  int field_index = 0;
+  realtime last_accept_time = 0;
+  bit [7:0] expect_flags = 0;
+  bit [7:0] maybe_flags = 0;
+  int led_checks_pending = 0;
+  bit panel_resume_pending = 0;
+  realtime led_latency = 40 * 8.333;
+
+  // Latest first bit of a transfer after its cause, in clk cycles
+  // The causes are the bench's VSYNC edge for a field, the falling TCK edge in Update-DR for
+  // MBIST start (TCK_UPDATE_NS before tap_dr returns) and the watchdog due time, counted from
+  // the VSYNC edge, for a video loss. The RTL takes 11 to 30, 12 to 20 and 19 to 22 cycles.
+  localparam int FIELD_START_CYCLES = 64;
+  localparam int MBIST_START_CYCLES = 32;
+  localparam int WATCHDOG_START_CYCLES = 40;
+  localparam real TCK_UPDATE_NS = 50.0;
+
+  event field_started;
+  event vsync_sent;
+  event active_end;
+  int accepted_fields = 0;
+
+  function automatic int line_length(int line);
+    foreach (len_line[i])
+      if (len_line[i] == line) return len_value[i];
+    return (fmt_len < 0) ? 16 * zone_w_reg : fmt_len;
+  endfunction
+
+  // Field period in clk cycles of the present format
+  function automatic real field_cycles();
+    return fmt_lines * fmt_h_total * vid_period / clk_period;
+  endfunction
+
+  task automatic led_field_check(field_context ctx, realtime t_vs, realtime t_line);
+    zone_vec_t words;
+    int start_latched;
+    int start_plain;
+    int latch_index;
+    int unused;
+    realtime t_end;
+    string tag;
+    bit nonzero;
+    tag = $sformatf("LED frame of field %0d (colour %0d, %s)", ctx.index, ctx.colour,
+                    ctx.use_solution ? "solution" : "zeros");
+    nonzero = 0;
+    for (int z = 0; z < ZONES; z++) begin
+      words[z] = ctx.use_solution ? ctx.solution[z] : 16'd0;
+      if (words[z] != 0) nonzero = 1;
+    end
+    lmon.wait_until(t_vs + (512 + lmon.MAX_OFFSET + 8) * 8 * clk_period);
+    if (t_line >= 0) lmon.wait_until(t_line + 200 * clk_period);
+    start_latched = lmon.find_frame(t_vs, words, 1'b1, latch_index);
+    start_plain = lmon.find_frame(t_vs, words, 1'b0, unused);
+    if (start_plain < 0) begin
+      lmon.fail($sformatf("%s: no transfer matching the model after t=%0t, the first differs in %s", tag, t_vs,
+                          lmon.frame_mismatch(lmon.index_at(t_vs), words, 1'b0, unused)));
+      for (int z = 0; z < 4; z++) $display("  expected zone %0d = %04h", z, words[z]);
+      led_checks_pending--;
+      return;
+    end
+    if (lmon.trace)
+      $display("led: %s starts %0.1f clk cycles after its VSYNC", tag, (lmon.sample_time[start_plain] - t_vs) / clk_period);
+    if (lmon.sample_time[start_plain] > t_vs + FIELD_START_CYCLES * clk_period)
+      lmon.fail($sformatf("%s: first bit %0.1f clk cycles after the VSYNC at t=%0t", tag,
+                          (lmon.sample_time[start_plain] - t_vs) / clk_period, t_vs));
+    if (nonzero) begin
+      led_latency = lmon.sample_time[start_plain] - t_vs;
+      t_end = lmon.sample_time[start_plain + 511];
+    end else begin
+      t_end = t_vs + led_latency + 511 * 8 * clk_period;
+    end
+    if (t_line < 0) begin
+      // The latch line never came in this field
+      lmon.claim_frame(start_plain, -1);
+    end else if (t_line + 40 * clk_period < t_end - 16 * clk_period) begin
+      if (start_latched < 0) begin
+        lmon.fail($sformatf("%s: %s", tag, lmon.frame_mismatch(start_plain, words, 1'b1, unused)));
+        lmon.claim_frame(start_plain, -1);
+      end else lmon.claim_frame(start_latched, latch_index);
+    end else if (t_line > t_end + 16 * clk_period) begin
+      lmon.claim_frame(start_plain, -1);
+      if (lmon.claim_latches(t_line, t_line + 120 * clk_period) != 1)
+        lmon.fail($sformatf("%s: no single latch at line %0d (t=%0t)", tag, latch_line_reg, t_line));
+    end else begin
+      // Latch line close to the end of the transfer: either place
+      if (start_latched >= 0) lmon.claim_frame(start_latched, latch_index);
+      else begin
+        lmon.claim_frame(start_plain, -1);
+        if (lmon.claim_latches(t_line, t_line + 120 * clk_period) != 1)
+          lmon.fail($sformatf("%s: no latch after the transfer nor at line %0d (t=%0t)", tag, latch_line_reg, t_line));
+      end
+    end
+    led_checks_pending--;
+  endtask
+
+  task automatic close_field(bit at_vsync);
+    field_context ctx;
+    realtime t_start;
+    realtime t_line;
+    if (cur_ctx == null) return;
+    ctx = cur_ctx;
+    t_start = t_field_start;
+    t_line = t_latch_line;
+    if (at_vsync) begin
+      if (cur_y < 8 * cur_ctx.zone_h) expect_flags[FLAG_SHORT_FIELD] = 1;
+      if (cur_y > 8 * cur_ctx.zone_h) expect_flags[FLAG_LONG_FIELD] = 1;
+    end
+    led_checks_pending++;
+    fork
+      led_field_check(ctx, t_start, t_line);
+    join_none
+    cur_ctx = null;
+  endtask
+
+  task automatic on_vsync(realtime t);
+    real elapsed;
+    -> vsync_sent;
+    if (pix_held) return;
+    if (sched.started) begin
+      elapsed = (t - last_accept_time) / clk_period;
+      if (elapsed < MIN_FIELD_CYCLES - 64) begin
+        expect_flags[FLAG_EARLY_VSYNC] = 1;
+        $display("video: VSYNC %0.0f cycles after the last accepted one is early (t=%0t)", elapsed, t);
+        return;
+      end
+      if (elapsed < MIN_FIELD_CYCLES + 64)
+        fail($sformatf("bench: VSYNC %0.0f cycles after the last one is too close to call", elapsed));
+    end
+    close_field(1'b1);
+    if (sched.field_id == 2 || !sched.started || sched.resync) begin
+      if (pictures.size() > 0) begin
+        cur_picture = pictures[picture_index % pictures.size()];
+        picture_index++;
+      end
+    end
+    cur_ctx = sched.field_start(t, zone_w_reg, zone_h_reg, !solver_held);
+    cur_ctx.index = field_index++;
+    cur_y = 0;
+    t_field_start = t;
+    t_latch_line = -1;
+    last_accept_time = t;
+    watchdog_armed = 1;
+    accepted_fields++;
+    if (panel_resume_pending) begin
+      pmon.resume();
+      panel_resume_pending = 0;
+    end
+    -> field_started;
+  endtask
+
+  task automatic send_line(int line);
+    int len;
+    bit [23:0] pixels [$];
+    panel_line_exp exp_line;
+    bit active;
+    bit vsync_line;
+    active = line >= fmt_v_start && line < fmt_v_start + fmt_active;
+    len = active ? line_length(line - fmt_v_start) : 0;
+    if (active && cur_ctx != null) begin
+      for (int x = 0; x < len; x++)
+        pixels.push_back(picture_pixel(cur_picture, x, cur_y, cur_ctx.zone_w, cur_ctx.zone_h));
+      if (len < 16 * cur_ctx.zone_w) expect_flags[FLAG_SHORT_LINE] = 1;
+      if (len > 16 * cur_ctx.zone_w) expect_flags[FLAG_LONG_LINE] = 1;
+      exp_line = new();
+      exp_line.ctx = cur_ctx;
+      exp_line.y = cur_y;
+      exp_line.pixels = pixels;
+    end else if (active) begin
+      for (int x = 0; x < len; x++)
+        pixels.push_back(picture_pixel(cur_picture, x, line, zone_w_reg, zone_h_reg));
+    end
+    for (int h = 0; h < fmt_h_total; h++) begin
+      @(negedge vid_clk);
+      vsync_line = (line < 2) || (fmt_early_vsync_line >= 0 && line >= fmt_early_vsync_line
+                                  && line < fmt_early_vsync_line + 2);
+      if (vsync_line && !vid_vsync) begin
+        vid_vsync = 1;
+        on_vsync($realtime);
+        if (exp_line != null && cur_ctx != exp_line.ctx) exp_line = null;
+      end else begin
+        vid_vsync = vsync_line;
+      end
+      vid_hsync = (h < 8);
+      if (active && h >= fmt_h_start && h < fmt_h_start + len) begin
+        if (h == fmt_h_start && exp_line != null) begin
+          exp_line.in_cycle = pmon.vid_cycle + 1;
+          pmon.push(exp_line);
+          if (cur_y == latch_line_reg) t_latch_line = $realtime;
+        end
+        vid_de = 1;
+        vid_data = pixels[h - fmt_h_start];
+      end else begin
+        vid_de = 0;
+        vid_data = 24'h5A3C96 ^ 24'(h);
+      end
+    end
+    if (line == fmt_v_start + fmt_active - 1) -> active_end;
+    if (active && exp_line != null && cur_ctx == exp_line.ctx) begin
+      model.stats_line(sched.stats[sched.parity][sched.field_id], cur_ctx.colour, cur_y,
+                       cur_ctx.zone_w, cur_ctx.zone_h, pixels);
+      if (cur_y == 8 * cur_ctx.zone_h - 1) sched.collection_done();
+      cur_y++;
+    end else if (active && cur_ctx != null) begin
+      cur_y++;
+    end
+  endtask
+
+  task automatic send_field();
+    for (int line = 0; line < fmt_lines; line++) send_line(line);
+    fields_sent++;
+  endtask
+
+  bit video_idle = 1;
+
+  task automatic video_loop();
+    forever begin
+      if (!video_on) begin
+        vid_de = 0;
+        vid_vsync = 0;
+        vid_hsync = 0;
+        video_idle = 1;
+        wait (video_on);
+      end
+      video_idle = 0;
+      send_field();
+    end
+  endtask
+
+  task automatic stop_video();
+    video_on = 0;
+    wait (video_idle);
+  endtask
+
+  task automatic wait_fields(int count);
+    repeat (count) @(field_started);
+  endtask
+
+  // Wait until the present field is past its LED transfer and solve
+  task automatic wait_mid_field();
+    @(field_started);
+    #(9000 * clk_period);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Table needs of a run
+
+  int prepass_bls [$];
+
+  function automatic void prepass();
+    zone_stats st;
+    zone_vec_t t;
+    zone_vec_t x;
+    zone_vec_t sols [$];
+    int sol_colour [$];
+    field_context ctx;
+    bit [23:0] pixels [$];
+    bit [7:0] codes [$];
+    int zone_w;
+    int zone_h;
+    zone_w = zone_w_reg;
+    zone_h = zone_h_reg;
+    model.marking = 1;
+    prepass_bls.push_back(default_bl_reg);
+    st = new();
+    for (int i = 0; i < PALETTE_SIZE; i++) model.degamma_need[PALETTE[i]] = 1;
+    foreach (pictures[i])
+      for (int c = 0; c < 3; c++) begin
+        st.clear();
+        for (int y = 0; y < 8 * zone_h && y < fmt_active; y++) begin
+          pixels.delete();
+          for (int px = 0; px < line_length(y); px++)
+            pixels.push_back(picture_pixel(pictures[i], px, y, zone_w, zone_h));
+          model.stats_line(st, c, y, zone_w, zone_h, pixels);
+        end
+        model.targets(st, t);
+        model.gauss_seidel(t, x);
+        sols.push_back(x);
+        sol_colour.push_back(c);
+      end
+    foreach (pictures[i])
+      for (int c = 0; c < 3; c++)
+        for (int s = 0; s < sols.size() + prepass_bls.size(); s++) begin
+          if (s < sols.size() && sol_colour[s] != c) continue;
+          ctx = new();
+          ctx.colour = c;
+          ctx.zone_w = zone_w;
+          ctx.zone_h = zone_h;
+          ctx.use_solution = s < sols.size();
+          if (ctx.use_solution) ctx.solution = sols[s];
+          else ctx.default_bl = 16'(prepass_bls[s - sols.size()]);
+          for (int y = 0; y < fmt_active; y++) begin
+            pixels.delete();
+            for (int px = 0; px < line_length(y); px++)
+              pixels.push_back(picture_pixel(pictures[i], px, y, zone_w, zone_h));
+            model.panel_line(ctx, y, pixels, codes);
+          end
+        end
+    model.marking = 0;
+  endfunction
+
+  // Whole pixel-path tables for runs whose geometry varies
+  function automatic void need_pixel_tables();
+    for (int i = 0; i < 512; i++) model.recip_need[i] = 1;
+    for (int i = 0; i < 368; i++) model.panel_need[i] = 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Resets and bring-up
+
+  realtime judge_from = -1;
+  int target_mix_reg = 0;
+  int default_bl_reg = 16'hFFFF;
+  int vsync_timeout_reg = 1000;
+
+  function automatic void registers_at_reset();
+    zone_w_reg = 40;
+    zone_h_reg = 60;
+    latch_line_reg = 0;
+    target_mix_reg = 0;
+    default_bl_reg = 16'hFFFF;
+    vsync_timeout_reg = 1000;
+    model.mean_mul = 16'd6991;
+    model.target_mix = 0;
+    model.default_bl = 16'hFFFF;
+  endfunction
+
+  // Drop the field in flight: its transfer and latch are not judged
+  task automatic abandon_field(realtime until_t, string reason);
+    if (cur_ctx != null)
+      lmon.ignore(t_field_start, until_t, $sformatf("LED frame of field %0d %s", cur_ctx.index, reason));
+    cur_ctx = null;
+  endtask
+
+  // Blank transfer with its first bit due between t_lo and t_hi; the caller counts it pending
+  task automatic blank_check(string tag, realtime t_lo, realtime t_hi, int epoch);
+    lmon.check_blank(tag, t_lo, t_hi, epoch);
+    led_checks_pending--;
+  endtask
+
+  // The VSYNC watchdog runs from the last accepted VSYNC until it fires or rst_n
+  bit watchdog_armed = 0;
+
+  function automatic realtime watchdog_due();
+    return last_accept_time + vsync_timeout_reg * 1024.0 * clk_period;
+  endfunction
+
+  // The LED monitor expects the blank transfer after each release by itself
+  task automatic chip_reset(real low_ns);
+    realtime t_release;
+    rst_n = 0;
+    lmon.phase_check = 0;
+    pmon.suspend();
+    pix_held = 1;
+    solver_held = 1;
+    watchdog_armed = 0;
+    abandon_field($realtime + low_ns + 200, "cut by rst_n");
+    sched.reset_all();
+    #(low_ns);
+    rst_n = 1;
+    t_release = $realtime;
+    if (judge_from < 0) judge_from = t_release;
+    lmon.phase_check = 1;
+    registers_at_reset();
+    #(40 * clk_period);
+  endtask
+
+  // Settings that bring_up programs after each rst_n
+  int want_zone_w = 8;
+  int want_zone_h = 4;
+  int want_latch_line = 0;
+  int want_default_bl = 16'hFFFF;
+  int want_target_mix = 0;
+  int want_timeout = 1000;
+
+  task automatic write_settings();
+    int mul;
+    zone_w_reg = want_zone_w;
+    zone_h_reg = want_zone_h;
+    latch_line_reg = want_latch_line;
+    default_bl_reg = want_default_bl;
+    target_mix_reg = want_target_mix;
+    vsync_timeout_reg = want_timeout;
+    mul = int'((2.0 ** 24) / (zone_w_reg * zone_h_reg) + 0.5);
+    if (mul > 65535) mul = 65535;
+    model.mean_mul = 16'(mul);
+    model.target_mix = 8'(target_mix_reg);
+    model.default_bl = 16'(default_bl_reg);
+    reg_write(REG_ZONE_SIZE, (32'(zone_h_reg) << 16) | 32'(zone_w_reg));
+    reg_write(REG_MEAN_MUL, 32'(mul));
+    reg_write(REG_TARGET_MIX, 32'(target_mix_reg));
+    reg_write(REG_DEFAULT_BL, 32'(default_bl_reg));
+    reg_write(REG_LATCH_LINE, 32'(latch_line_reg));
+    reg_write(REG_VSYNC_TIMEOUT, 32'(vsync_timeout_reg));
+  endtask
+
+  // Clear both reset bits just after a VSYNC, so the next one starts field R
+  task automatic release_resets(bit [31:0] control = 0);
+    @(vsync_sent);
+    wait (vid_vsync == 0);
+    #(2000);
+    reg_write(REG_CONTROL, control);
+    pix_held = control[0];
+    solver_held = control[1];
+    sched.reset_pixel_path();
+    if (!control[0]) panel_resume_pending = 1;
+  endtask
+
+  task automatic read_config();
+    bit [31:0] value;
+    reg_expect("ID", REG_ID, CHIP_ID);
+    reg_read(REG_CONFIG, value);
+    mac_lanes = value[3:0];
+    if (mac_lanes < 2 || mac_lanes > 8) begin
+      fail($sformatf("CONFIG.MAC_LANES = %0d", mac_lanes));
+      mac_lanes = 4;
+    end
+    sched.solve_time = (8 * 128 * ((25 + mac_lanes - 1) / mac_lanes) + 64 + 200) * clk_period;
+  endtask
+
+  // Reset, settings, tables, video, and both reset bits cleared
+  task automatic bring_up(bit full_pixel_tables = 0);
+    chip_reset(1000);
+    tap_reset_trst();
+    read_config();
+    write_settings();
+    fill_model_tables();
+    fill_spread(zone_w_reg, zone_h_reg);
+    model.clear_needs();
+    prepass();
+    if (full_pixel_tables) need_pixel_tables();
+    load_needed();
+    video_on = 1;
+    release_resets();
+  endtask
+
+  // Status bits against the schedule, read well inside a field
+  task automatic check_status(string tag);
+    bit [31:0] value;
+    @(active_end);
+    #(fmt_h_total * vid_period);
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 2'(sched.field_id)) fail($sformatf("%s: STATUS.FIELD_ID %0d, expected %0d", tag, value[1:0], sched.field_id));
+    if (value[2] != sched.parity) fail($sformatf("%s: STATUS.FRAME_PARITY %0d, expected %0d", tag, value[2], sched.parity));
+    if (value[7:5] != sched.field_valid_bits())
+      fail($sformatf("%s: STATUS.FIELD_VALID %03b, expected %03b", tag, value[7:5], sched.field_valid_bits()));
+    if (value[13:8] != sched.stats_valid_bits())
+      fail($sformatf("%s: STATUS.STATS_VALID %06b, expected %06b", tag, value[13:8], sched.stats_valid_bits()));
+  endtask
+
+  task automatic check_flags(string tag, bit clear = 1);
+    bit [31:0] value;
+    bit [7:0] want;
+    want = expect_flags;
+    if (sched.overrun) want[FLAG_OVERRUN] = 1;
+    reg_read(REG_FLAGS, value);
+    if ((value[7:0] & ~maybe_flags) != (want & ~maybe_flags))
+      fail($sformatf("%s: FLAGS %08b, expected %08b (free %08b)", tag, value[7:0], want, maybe_flags));
+    if (clear) begin
+      reg_write(REG_FLAGS, 32'hFF);
+      expect_flags = 0;
+      sched.overrun = 0;
+    end
+  endtask
+
+  task automatic read_solve_cycles();
+    bit [31:0] value;
+    reg_read(REG_SOLVE_CYCLES, value);
+    solve_cycles_seen = value[15:0];
+    if (value != 0) sched.solve_time = (value[15:0] + 300) * clk_period;
+  endtask
+
+  // Blank transfer of a video loss, due one watchdog period after the last accepted VSYNC;
+  // the watchdog starts on the field start in clk, a few cycles after the VSYNC edge
+  task automatic expect_video_loss_blank(string tag);
+    realtime t_due;
+    t_due = watchdog_due();
+    watchdog_armed = 0;
+    led_checks_pending++;
+    fork
+      blank_check(tag, t_due, t_due + WATCHDOG_START_CYCLES * clk_period, lmon.link_epoch);
+    join_none
+  endtask
+
+  // Stop video after the present field and judge what is left
+  task automatic end_run();
+    int waited;
+    stop_video();
+    #(20 * fmt_h_total * vid_period);
+    close_field(1'b0);
+
+    // Expect the blank of a watchdog due within two transfer times, which is sent before the checks end
+    if (watchdog_armed && watchdog_due() < $realtime + 2 * 4200 * clk_period) begin
+      $display("bench: video stopped at the end, VSYNC timeout due at t=%0t", watchdog_due());
+      expect_video_loss_blank("blank transfer after video loss at the end of the run");
+    end
+
+    waited = 0;
+    while ((led_checks_pending > 0 || lmon.pending > 0) && waited < 2000) begin
+      #(1000);
+      waited++;
+    end
+    if (led_checks_pending > 0 || lmon.pending > 0)
+      fail($sformatf("%0d LED checks still waiting", led_checks_pending + lmon.pending));
+    if (pmon.judging && pmon.expected.size() != 0)
+      fail($sformatf("%0d input lines never reached the panel", pmon.expected.size()));
+    lmon.final_check(judge_from);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Hand-worked model cases
+
+  task automatic model_selftest();
+    tcon_model m;
+    zone_vec_t t;
+    zone_vec_t x;
+    zone_stats st;
+    int bad;
+    m = new();
+    bad = 0;
+    for (int i = 0; i < 512; i++) begin
+      m.recip[i] = tcon_model::make_recip(i);
+      m.recip_set[i] = 1;
+    end
+
+    // Reciprocal lookups: B = 0x8000, 0x0100, 0xC000
+    if (m.compensate(16'd16384, 16'h8000) != 16'd32767) bad++;
+    if (m.compensate(16'd100, 16'h0100) != 16'd25599) bad++;
+    if (m.compensate(16'd30000, 16'hC000) != 16'd39999) bad++;
+    if (m.compensate(16'd65535, 16'hC000) != 16'hFFFF) bad++;
+    if (m.compensate(16'd0, 16'h0000) != 16'd0 || m.compensate(16'd1, 16'h0000) != 16'hFFFF) bad++;
+    $display("model: compensate(16384, 8000h) = %0d, (100, 0100h) = %0d, (30000, C000h) = %0d",
+             m.compensate(16'd16384, 16'h8000), m.compensate(16'd100, 16'h0100),
+             m.compensate(16'd30000, 16'hC000));
+
+    // Mean and target: 2400 pixels of 500, and max 1000 over mean 500 at mix 128
+    m.target_mix = 8'd128;
+    if (m.zone_mean(32'd1200000) != 16'd500) bad++;
+    if (m.target(16'd1000, 16'd500) != 16'd750) bad++;
+    $display("model: mean(1200000) = %0d, target(1000, 500) = %0d",
+             m.zone_mean(32'd1200000), m.target(16'd1000, 16'd500));
+
+    // Two zones coupled both ways at 0.5, targets 1000: 667 and 667 after eight sweeps
+    for (int i = 0; i < 1024; i++) begin
+      m.coef[i] = 0;
+      m.coef_set[i] = 1;
+    end
+    m.coef[7*0 + 2][16*3 +: 16] = 16'h8000;
+    m.coef[7*0 + 6][15:0] = 16'd4096;
+    m.coef[7*1 + 5][16*3 +: 16] = 16'h8000;
+    m.coef[7*1 + 6][15:0] = 16'd4096;
+    foreach (t[z]) t[z] = 0;
+    t[0] = 1000;
+    t[1] = 1000;
+    m.gauss_seidel(t, x);
+    $display("model: coupled pair solves to %0d and %0d", x[0], x[1]);
+    if (x[0] != 667 || x[1] != 667) bad++;
+
+    // Left coupling only: the first sweep sees zone 0 already updated
+    m.coef[7*0 + 2][16*3 +: 16] = 0;
+    m.gauss_seidel(t, x);
+    $display("model: left-coupled pair solves to %0d and %0d", x[0], x[1]);
+    if (x[0] != 1000 || x[1] != 500) bad++;
+
+    // Serial order: zone 0 = 8001h, zone 32 = 4000h
+    x[0] = 16'h8001;
+    x[32] = 16'h4000;
+    if (!tcon_model::led_bit(x, 0, 0) || tcon_model::led_bit(x, 0, 1) || !tcon_model::led_bit(x, 0, 15)
+        || tcon_model::led_bit(x, 1, 0) || !tcon_model::led_bit(x, 1, 1)) bad++;
+
+    // Panel index companding
+    for (int i = 0; i < 512; i++) begin
+      m.panel[i] = 64'(i);
+      m.panel_set[i] = 1;
+    end
+    if (m.encode(16'd100, 0) != 8'd3 || m.encode(16'd5000, 0) != 8'd131) bad++;
+    $display("model: panel index of tau 100 = %0d, of tau 5000 = %0d", m.encode(16'd100, 0), m.encode(16'd5000, 0));
+    if (bad != 0) fail($sformatf("model self-test: %0d hand-worked cases differ", bad));
+    else $display("model: hand-worked cases agree");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common formats
+
+  task automatic small_format();
+    want_zone_w = 8;
+    want_zone_h = 4;
+    fmt_h_total = 160;
+    fmt_h_start = 16;
+    fmt_lines = 52;
+    fmt_v_start = 6;
+    fmt_active = 32;
+    fmt_len = -1;
+  endtask
+
+  // The settings reset with rst_n, so bring_up writes them again
+  task automatic with_settings(int latch_line, int default_bl, int target_mix, int timeout);
+    want_latch_line = latch_line;
+    want_default_bl = default_bl;
+    want_target_mix = target_mix;
+    want_timeout = timeout;
+  endtask
+
+  task automatic report_progress(string what);
+    $display("[%0t] %s: %0d fields, %0d panel lines, %0d LED frames, %0d errors",
+             $realtime, what, accepted_fields, pmon.lines_checked, lmon.frames_checked,
+             errors + pmon.errors + lmon.errors + model.errors);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic test_workload();
+    bit [31:0] value;
+    want_zone_w = 40;
+    want_zone_h = 2;
+    fmt_h_total = 800;
+    fmt_h_start = 40;
+    fmt_lines = 20;
+    fmt_v_start = 2;
+    fmt_active = 16;
+    with_settings(8, 16'hFFFF, 96, 1000);
+    spread_style = 1;
+    coef_style = 0;
+    pictures = '{201, 202, 203};
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      wait_fields(3);
+      report_progress("workload");
+    end
+    read_solve_cycles();
+    reg_read(REG_CONFIG, value);
+    $display("FIGURE solve_cycles %0d", solve_cycles_seen);
+    $display("FIGURE mac_lanes %0d", value[3:0]);
+    if (solve_cycles_seen == 0 || solve_cycles_seen > 8 * 128 * ((25 + mac_lanes - 1) / mac_lanes) + 64)
+      fail($sformatf("SOLVE_CYCLES %0d against the goal of %0d", solve_cycles_seen,
+                     8 * 128 * ((25 + mac_lanes - 1) / mac_lanes) + 64));
+    #(12000 * clk_period);
+    check_status("workload");
+    wait_fields(2);
+    check_flags("workload");
+  endtask
+
+  task automatic test_fields();
+    realtime t_timeout;
+    small_format();
+    with_settings(20, 16'hFFFF, 64, 16);
+    pictures = '{101};
+    bring_up();
+    wait_fields(4);
+    #(10000 * clk_period);
+    check_status("fields");
+    check_flags("fields");
+    report_progress("fields");
+
+    // Resynchronize from field G
+    while (sched.field_id != 1) wait_fields(1);
+    #(9000 * clk_period);
+    reg_write(REG_CONTROL, 32'h4);
+    sched.resync = 1;
+    reg_expect("CONTROL after FIELD_RESYNC", REG_CONTROL, 32'h0, 32'h7);
+    wait_fields(1);
+    if (sched.field_id != 0) fail("bench: resync did not give field R");
+    wait_fields(3);
+    report_progress("fields after FIELD_RESYNC");
+
+    // Video loss: the blank transfer latches at once, not at LATCH_LINE
+    wait_fields(1);
+    stop_video();
+    t_timeout = watchdog_due();
+    vid_run = 0;
+    expect_video_loss_blank("blank transfer after video loss");
+    #(t_timeout - $realtime + 8000 * clk_period);
+    close_field(1'b0);
+    expect_flags[FLAG_VIDEO_TIMEOUT] = 1;
+    check_flags("fields after video loss");
+    report_progress("fields after video loss");
+
+    // Video back
+    vid_run = 1;
+    video_on = 1;
+    wait_fields(4);
+    check_flags("fields after video returned");
+  endtask
+
+  task automatic test_fifo();
+    small_format();
+    with_settings(0, 16'hFFFF, 0, 1000);
+    pictures = '{102, 103};
+    bring_up();
+    wait_fields(6);
+    report_progress("fifo at 75 MHz");
+    check_flags("fifo at 75 MHz");
+
+    // Slow pixel clock between fields
+    stop_video();
+    close_field(1'b0);
+    pmon.suspend();
+    vid_period = 40.0;
+    fmt_h_total = 152;
+    fmt_lines = 40;
+    fmt_v_start = 4;
+    #(1000);
+    panel_resume_pending = 1;
+    video_on = 1;
+    wait_fields(5);
+    report_progress("fifo at 25 MHz");
+    check_flags("fifo at 25 MHz");
+  endtask
+
+  task automatic test_overrun();
+    small_format();
+    with_settings(0, 16'hFFFF, 0, 1000);
+    pictures = '{202};
+    bring_up();
+    wait_fields(3);
+    read_solve_cycles();
+    $display("overrun: SOLVE_CYCLES %0d, field %0.0f cycles", solve_cycles_seen, field_cycles());
+
+    // Fields just over the least period: between one and two solves at N = 4
+    stop_video();
+    fmt_lines = 49;
+    $display("overrun: field now %0.0f cycles", field_cycles());
+    video_on = 1;
+    wait_fields(6);
+    check_flags("overrun, short fields");
+    report_progress("overrun, short fields");
+
+    // A VSYNC in the middle of a solve is early and ignored
+    stop_video();
+    fmt_lines = 70;
+    fmt_early_vsync_line = 22;
+    video_on = 1;
+    wait_fields(1);
+    #(30 * fmt_h_total * vid_period);
+    fmt_early_vsync_line = -1;
+    wait_fields(4);
+    check_flags("overrun, early VSYNC");
+    report_progress("overrun, early VSYNC");
+  endtask
+
+  task automatic test_startup();
+    bit [31:0] value;
+    small_format();
+    with_settings(0, 16'h3000, 0, 1000);
+    coef_style = 2;
+    pictures = '{203, 204};
+    chip_reset(1000);
+    tap_reset_trst();
+    read_config();
+    write_settings();
+    fill_model_tables();
+    fill_spread(zone_w_reg, zone_h_reg);
+    model.clear_needs();
+    prepass();
+    load_needed();
+
+    // Host still loading: no solve, LEDs dark
+    video_on = 1;
+    repeat (4) @(vsync_sent);
+    reg_expect("STATUS while held", REG_STATUS, 32'h0, 32'h3FE0);
+    reg_expect("SOLVE_CYCLES while held", REG_SOLVE_CYCLES, 32'h0);
+    reg_expect("CONTROL while held", REG_CONTROL, 32'h3, 32'h7);
+    if (pnl_de !== 1'b0) fail("pnl_de high while the pixel path is held");
+
+    // Pixel path first, solver still held
+    release_resets(32'h2);
+    wait_fields(5);
+    #(9000 * clk_period);
+    check_status("startup, solver held");
+    check_flags("startup, solver held");
+
+    // Solver released in mid-field
+    reg_write(REG_CONTROL, 32'h0);
+    solver_held = 0;
+    wait_fields(9);
+    #(9000 * clk_period);
+    check_status("startup");
+    check_flags("startup");
+    report_progress("startup");
+  endtask
+
+  task automatic test_dim();
+    int levels [$] = '{0, 1, 16'h00FF, 16'h0100, 16'h7FFF};
+    small_format();
+    with_settings(0, 0, 160, 1000);
+    spread_style = 0;
+    coef_style = 1;
+    pictures = '{301, 501, 302};
+    prepass_bls = levels;
+    bring_up();
+    foreach (levels[i]) begin
+      @(field_started);
+      #((fmt_v_start + fmt_active + 2) * fmt_h_total * vid_period);
+      reg_write(REG_DEFAULT_BL, 32'(levels[i]));
+      model.default_bl = 16'(levels[i]);
+    end
+    wait_fields(6);
+    check_flags("dim");
+    report_progress("dim");
+  endtask
+
+  task automatic test_solver();
+    small_format();
+    with_settings(0, 16'hFFFF, 200, 1000);
+    spread_style = 0;
+    coef_style = 1;
+    pictures = '{211, 212, 213};
+    bring_up();
+    wait_fields(10);
+    read_solve_cycles();
+    $display("solver: SOLVE_CYCLES %0d with %0d MAC lanes", solve_cycles_seen, mac_lanes);
+    #(10000 * clk_period);
+    check_status("solver");
+    check_flags("solver");
+    report_progress("solver");
+  endtask
+
+  task automatic test_format();
+    small_format();
+    with_settings(0, 16'hFFFF, 0, 1000);
+    pictures = '{101, 104};
+    bring_up(1'b1);
+    wait_fields(3);
+    check_flags("format, regular");
+
+    // Long lines and a long field
+    stop_video();
+    len_line = '{5, 9};
+    len_value = '{140, 129};
+    fmt_active = 34;
+    video_on = 1;
+    wait_fields(2);
+    stop_video();
+    len_line.delete();
+    len_value.delete();
+    fmt_active = 32;
+    video_on = 1;
+    wait_fields(2);
+    #(9000 * clk_period);
+    check_flags("format, long lines and field");
+    report_progress("format, long");
+
+    // Short lines and a short field
+    stop_video();
+    len_line = '{7};
+    len_value = '{100};
+    fmt_active = 30;
+    video_on = 1;
+    wait_fields(1);
+    stop_video();
+    len_line.delete();
+    len_value.delete();
+    fmt_active = 32;
+    video_on = 1;
+    wait_fields(3);
+    #(9000 * clk_period);
+    check_flags("format, short lines and field");
+    report_progress("format, short");
+
+    // ZONE_W changed in mid-field takes effect at the next VSYNC
+    @(field_started);
+    #(20 * fmt_h_total * vid_period);
+    fmt_len = 128;
+    reg_write(REG_ZONE_SIZE, (32'(zone_h_reg) << 16) | 32'd6);
+    zone_w_reg = 6;
+    wait_fields(4);
+    #(9000 * clk_period);
+    expect_flags[FLAG_LONG_LINE] = 1;
+    check_flags("format, ZONE_W change");
+    report_progress("format, ZONE_W change");
+  endtask
+
+  // Table window: write a pattern at an entry and read both halves back
+  task automatic table_roundtrip(string name, int base, int entry, bit [63:0] pattern, bit narrow);
+    bit [31:0] words [$];
+    bit [31:0] back [$];
+    words = '{pattern[31:0], pattern[63:32]};
+    if (narrow) void'(words.pop_back());
+    spi_write(16'(base + 2 * entry), words);
+    spi_read(16'(base + 2 * entry), 2, back);
+    if (back[0] != pattern[31:0] || back[1] != (narrow ? 32'h0 : pattern[63:32]))
+      fail($sformatf("%s entry %0d read %08h_%08h, wrote %016h", name, entry, back[1], back[0], pattern));
+  endtask
+
+  task automatic test_spi();
+    bit [31:0] words [$];
+    bit [31:0] value;
+    bit [31:0] back [$];
+    bit [47:0] dg;
+    small_format();
+    with_settings(0, 16'hFFFF, 0, 1000);
+    pictures = '{101};
+    chip_reset(1000);
+    tap_reset_trst();
+    #(1000);
+
+    // Reset values, with one burst read across the map
+    spi_read(REG_ID, 16, words);
+    check_equal("ID", words[0], CHIP_ID);
+    check_equal("CONFIG.MAC_LANES in 2..8", (words[1][3:0] >= 2 && words[1][3:0] <= 8), 1);
+    check_equal("CONTROL", words[2] & 32'h7, 32'h3);
+    check_equal("STATUS valid bits", words[3] & 32'h3FF0, 0);
+    check_equal("FLAGS", words[4] & 32'hFF, 0);
+    check_equal("ZONE_SIZE", words[5] & 32'h007F007F, (60 << 16) | 40);
+    check_equal("MEAN_MUL", words[6] & 32'hFFFF, 6991);
+    check_equal("TARGET_MIX", words[7] & 32'hFF, 0);
+    check_equal("DEFAULT_BL", words[8] & 32'hFFFF, 16'hFFFF);
+    check_equal("LATCH_LINE", words[9] & 32'h3FF, 0);
+    check_equal("VSYNC_TIMEOUT", words[10] & 32'hFFFF, 1000);
+    check_equal("SOLVE_CYCLES", words[11] & 32'hFFFF, 0);
+    for (int i = 12; i < 16; i++) check_equal($sformatf("undefined register %0h", i), words[i], 0);
+    reg_expect("undefined register 0FFF", 16'h0FFF, 32'h0);
+
+    // Read-write registers
+    words = '{32'h0015_0023, 32'h0000_1234, 32'h0000_00A5, 32'h0000_BEEF, 32'h0000_0155, 32'h0000_4321};
+    spi_write(REG_ZONE_SIZE, words);
+    spi_read(REG_ZONE_SIZE, 6, back);
+    check_equal("ZONE_SIZE written", back[0] & 32'h007F007F, 32'h0015_0023);
+    check_equal("MEAN_MUL written", back[1] & 32'hFFFF, 32'h1234);
+    check_equal("TARGET_MIX written", back[2] & 32'hFF, 32'hA5);
+    check_equal("DEFAULT_BL written", back[3] & 32'hFFFF, 32'hBEEF);
+    check_equal("LATCH_LINE written", back[4] & 32'h3FF, 32'h155);
+    check_equal("VSYNC_TIMEOUT written", back[5] & 32'hFFFF, 32'h4321);
+
+    // Read-only and undefined addresses ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_SOLVE_CYCLES, 32'hFFFF);
+    reg_write(16'h000C, 32'hFFFF_FFFF);
+    reg_write(16'h0FFF, 32'hFFFF_FFFF);
+    reg_expect("ID after a write", REG_ID, CHIP_ID);
+    reg_expect("SOLVE_CYCLES after a write", REG_SOLVE_CYCLES, 32'h0, 32'hFFFF);
+    reg_expect("undefined 000C after a write", 16'h000C, 32'h0);
+    reg_expect("undefined 0FFF after a write", 16'h0FFF, 32'h0);
+    reg_write(REG_CONTROL, 32'h7);
+    reg_expect("CONTROL with FIELD_RESYNC written", REG_CONTROL, 32'h3, 32'h7);
+
+    // Unknown command: the rest of the frame is ignored
+    spi_lock();
+    spi_header(8'h05, REG_TARGET_MIX);
+    for (int i = 31; i >= 0; i--) begin
+      bit unused;
+      spi_clock(i[0], unused);
+    end
+    spi_end();
+    spi_unlock();
+    reg_expect("TARGET_MIX after an unknown command", REG_TARGET_MIX, 32'hA5, 32'hFF);
+
+    // Every table window, first and last entries
+    table_roundtrip("degamma", BASE_DEGAMMA, 1, 64'h0000_1357_9BDF_2468, 0);
+    table_roundtrip("degamma", BASE_DEGAMMA, 254, 64'h0000_FEDC_BA98_7654, 0);
+    table_roundtrip("coef", BASE_COEF, 0, 64'h0123_4567_89AB_CDEF, 0);
+    table_roundtrip("coef", BASE_COEF, 511, 64'hFEDC_BA98_7654_3210, 0);
+    table_roundtrip("coef", BASE_COEF, 512, 64'hA5A5_5A5A_0F0F_F0F0, 0);
+    table_roundtrip("coef", BASE_COEF, 1023, 64'h1111_2222_3333_4444, 0);
+    table_roundtrip("spread", BASE_SPREAD, 0, 64'h0ABC_DEF0_1234_5678, 0);
+    table_roundtrip("spread", BASE_SPREAD, 511, 64'h0555_AAAA_5555_AAAA, 0);
+    table_roundtrip("recip", BASE_RECIP, 0, 64'h0000_0000_DEAD_BEEF, 1);
+    table_roundtrip("recip", BASE_RECIP, 511, 64'h0000_0000_1234_8765, 1);
+    table_roundtrip("panel", BASE_PANEL, 0, 64'h7777_8888_9999_AAAA, 0);
+    table_roundtrip("panel", BASE_PANEL, 511, 64'hCAFE_F00D_BEEF_0001, 0);
+    spi_read(16'(BASE_COEF + 2 * 511), 4, back);
+    check_equal("coef burst read 511 low", back[0], 32'h7654_3210);
+    check_equal("coef burst read 512 high", back[3], 32'hA5A5_5A5A);
+
+    // Wide-table staging: low and high halves in separate frames
+    reg_write(16'(BASE_PANEL + 2 * 300), 32'h1357_2468);
+    reg_write(16'(BASE_PANEL + 2 * 300 + 1), 32'h9BDF_ACE0);
+    spi_read(16'(BASE_PANEL + 2 * 300), 2, back);
+    check_equal("panel staged word", {back[1], back[0]}, 64'h9BDF_ACE0_1357_2468);
+    // An incomplete final word is dropped
+    spi_lock();
+    spi_header(8'h02, REG_TARGET_MIX);
+    for (int i = 31; i >= 12; i--) begin
+      bit unused;
+      spi_clock(1'b1, unused);
+    end
+    spi_end();
+    spi_unlock();
+    reg_expect("TARGET_MIX after an incomplete word", REG_TARGET_MIX, 32'hA5, 32'hFF);
+    $display("spi: registers and windows done (t=%0t)", $realtime);
+
+    // Collisions with video and with a solve
+    model.forget_tables();
+    bring_up();
+    wait_fields(4);
+    report_progress("spi, video running");
+    @(field_started);
+    #(6 * fmt_h_total * vid_period + 200);
+    for (int i = 0; i < 6; i++) begin
+      dg = model.degamma[128];
+      reg_write(16'(BASE_DEGAMMA + 2 * 128), dg[31:0]);
+      reg_write(16'(BASE_DEGAMMA + 2 * 128 + 1), 32'(dg[47:32]));
+      table_roundtrip("degamma during video", BASE_DEGAMMA, 40 + i, 64'h0000_4444_5555_6666 + i, 0);
+      table_roundtrip("spread during video", BASE_SPREAD, 300 + i, 64'h0123_0456_0789_0ABC + i, 0);
+      table_roundtrip("panel during video", BASE_PANEL, 400 + i, 64'h2222_3333_4444_5555 + i, 0);
+      spi_read(16'(BASE_DEGAMMA + 2 * PALETTE[5]), 2, back);
+      check_equal("degamma read during video", {back[1], back[0]}, 64'(model.degamma[PALETTE[5]]));
+    end
+    for (int i = 0; i < 512; i++)
+      if (!model.recip_need[i]) begin
+        table_roundtrip("recip during video", BASE_RECIP, i, 64'h0000_0000_7654_0123, 1);
+        break;
+      end
+    // Coefficients of an unlit zone while the solver runs
+    @(field_started);
+    #(1500 * clk_period);
+    for (int z = 127; z >= 0; z--)
+      if (!model.coef_need[7 * z]) begin
+        for (int k = 0; k < 7; k++)
+          table_roundtrip("coef during a solve", BASE_COEF, 7 * z + k, 64'hF0E1_D2C3_B4A5_9687 + k, 0);
+        break;
+      end
+    wait_fields(4);
+    check_flags("spi");
+    report_progress("spi, collisions");
+  endtask
+
+  task automatic test_mbist();
+    bit [3:0] captured;
+    bit [63:0] out;
+    bit [31:0] value;
+    bit [31:0] back [$];
+    bit [31:0] words [$];
+    realtime t_start;
+    int polls;
+    small_format();
+    with_settings(0, 16'hFFFF, 0, 1000);
+    pictures = '{101};
+    bring_up();
+    wait_fields(5);
+    report_progress("mbist, before the run");
+
+    // Start in mid-field, after the transfer and the solve
+    @(field_started);
+    #(9000 * clk_period);
+    tap_idle(2);
+    tap_ir(4'b1000, captured);
+    check_equal("Capture-IR", captured, 4'b0001);
+    pmon.suspend();
+    close_field(1'b0);
+    pix_held = 1;
+    solver_held = 1;
+    tap_dr(2, 64'h1, out);
+    t_start = $realtime - TCK_UPDATE_NS;
+    sched.reset_all();
+    led_checks_pending++;
+    fork
+      blank_check("blank transfer at MBIST start", t_start, t_start + MBIST_START_CYCLES * clk_period,
+                  lmon.link_epoch);
+    join_none
+
+    // During the run: status, table access blocked, panel quiet
+    #(3000);
+    reg_read(REG_STATUS, value);
+    if (!value[4]) fail("STATUS.MBIST_ACTIVE low during the run");
+    check_equal("STATUS valid bits during MBIST", value[13:5], 0);
+    words = '{32'hFFFF_FFFF, 32'hFFFF};
+    spi_write(16'(BASE_DEGAMMA + 2 * 200), words);
+    spi_read(16'(BASE_DEGAMMA + 2 * 200), 2, back);
+    check_equal("table read during MBIST", {back[1], back[0]}, 0);
+    spi_read(16'(BASE_DEGAMMA + 2 * PALETTE[4]), 1, back);
+    check_equal("table read during MBIST", back[0], 0);
+    reg_expect("ID during MBIST", REG_ID, CHIP_ID);
+    if (pnl_de !== 1'b0) fail("pnl_de high during MBIST");
+
+    // Poll the status until done
+    tap_ir(4'b1001, captured);
+    polls = 0;
+    do begin
+      #(5000);
+      tap_dr(27, 64'h0, out);
+      polls++;
+      if (pnl_de !== 1'b0) fail("pnl_de high during MBIST");
+    end while (!out[0] && polls < 100);
+    $display("mbist: status %07h after %0d polls (t=%0t)", out[26:0], polls, $realtime);
+    if (!out[0]) fail("MBIST never set DONE");
+    if (out[1]) fail("MBIST RUNNING with DONE");
+    if (out[26] || out[12:2] != 0) fail($sformatf("MBIST fails %03h, first at macro %0d address %0d",
+                                                  out[12:2], out[25:22], out[21:13]));
+    reg_expect("CONTROL after MBIST", REG_CONTROL, 32'h3, 32'h3);
+    reg_read(REG_STATUS, value);
+    if (value[4]) fail("STATUS.MBIST_ACTIVE after DONE");
+    spi_read(16'(BASE_DEGAMMA + 2 * 200), 2, back);
+    if ({back[1], back[0]} == 64'h0000_FFFF_FFFF_FFFF) fail("a table write landed during MBIST");
+    table_roundtrip("degamma after MBIST", BASE_DEGAMMA, 200, 64'h0000_0102_0304_0506, 0);
+
+    // A second run, stopped by TRST in mid-March
+    tap_ir(4'b1000, captured);
+    tap_dr(2, 64'h1, out);
+    t_start = $realtime - TCK_UPDATE_NS;
+    led_checks_pending++;
+    fork
+      blank_check("blank transfer at the second MBIST start", t_start,
+                  t_start + MBIST_START_CYCLES * clk_period, lmon.link_epoch);
+    join_none
+    #(12000);
+    tap_reset_trst();
+    tap_idle(1);
+    #(20000);
+    tap_ir(4'b1001, captured);
+    tap_dr(27, 64'h0, out);
+    $display("mbist: status %07h after TRST in mid-run (t=%0t)", out[26:0], $realtime);
+    if (!out[0] || out[1]) fail("MBIST not stopped with DONE after TRST");
+    if (out[26]) fail("MBIST reports a fail after a stop");
+    reg_expect("CONTROL after the stopped run", REG_CONTROL, 32'h3, 32'h3);
+  endtask
+
+  task automatic test_jtag();
+    bit [3:0] captured;
+    bit [63:0] out;
+    bit seen;
+    bit [7:0] patterns [2] = '{8'hA5, 8'h3C};
+    bit [3:0] unknown_codes [4] = '{4'b0000, 4'b0101, 4'b0111, 4'b1100};
+    int cycles;
+    chip_reset(1000);
+
+    // IDCODE in the first TCK after TRST rises
+    jtag_trst_n = 0;
+    #60;
+    jtag_trst_n = 1;
+    tap_idle(1);
+    tap_dr(32, 64'h0, out);
+    check_equal("IDCODE after TRST", out[31:0], IDCODE);
+
+    // Capture-IR, BYPASS and unknown codes
+    tap_ir(4'b1111, captured);
+    check_equal("Capture-IR", captured, 4'b0001);
+    tap_dr(9, 64'h1AB, out);
+    check_equal("BYPASS delay", out[8:0], 9'h1AB << 1 & 9'h1FE);
+    for (int i = 0; i < 4; i++) begin
+      tap_ir(unknown_codes[i], captured);
+      tap_dr(9, 64'h155, out);
+      check_equal($sformatf("IR %04b as BYPASS", unknown_codes[i]), out[8:0], 9'h155 << 1 & 9'h1FE);
+    end
+
+    // rst_n leaves the TAP alone
+    tap_ir(4'b1111, captured);
+    rst_n = 0;
+    #1000;
+    rst_n = 1;
+    #1000;
+    tap_dr(9, 64'h0F3, out);
+    check_equal("BYPASS after rst_n", out[8:0], 9'h0F3 << 1 & 9'h1FE);
+
+    // Five TMS high reach Test-Logic-Reset and IDCODE
+    for (int i = 0; i < 5; i++) tck_cycle(1'b1, 1'b0, seen);
+    tap_idle(1);
+    tap_dr(32, 64'h0, out);
+    check_equal("IDCODE after TMS reset", out[31:0], IDCODE);
+
+    // MBIST status idle
+    tap_ir(4'b1001, captured);
+    tap_dr(27, 64'h0, out);
+    if (out[1]) fail("MBIST RUNNING without a start");
+
+    // SCAN without test_mode changes nothing at the pins
+    tap_ir(4'b1010, captured);
+    vid_data[7:0] = 8'hA5;
+    #(2000);
+    if (pnl_data === 8'hA5) fail("scan path visible with test_mode low");
+
+    // Scan entry, rst_n in test mode keeps scan_mode (the chains move on every clock)
+    lmon.phase_check = 0;
+    lmon.hold_link("scan mode, where every flop shifts");
+    test_mode = 1;
+    tap_ir(4'b1010, captured);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (patterns[p]) begin
+        vid_data[7:0] = patterns[p];
+        vid_de = 1;
+        cycles = 0;
+        while (pnl_data !== patterns[p] && cycles < 6000) begin
+          spi_sclk = 1;
+          #20;
+          spi_sclk = 0;
+          #20;
+          cycles++;
+        end
+        if (pnl_data !== patterns[p])
+          fail($sformatf("scan pass %0d: pattern %02h not at pnl_data after %0d shifts", pass, patterns[p], cycles));
+      end
+      vid_de = 0;
+      if (pass == 0) begin
+        rst_n = 0;
+        #1000;
+        rst_n = 1;
+        #200;
+      end
+    end
+
+    // Leaving test mode: rst_n clears scan_mode, and the link is judged again from its release
+    test_mode = 0;
+    rst_n = 0;
+    lmon.release_link();
+    #1000;
+    rst_n = 1;
+    #500;
+    lmon.phase_check = 1;
+    test_mode = 1;
+    vid_data[7:0] = 8'h5A;
+    #(3000);
+    if (pnl_data === 8'h5A) fail("scan_mode survived rst_n with test_mode low");
+    test_mode = 0;
+    vid_data = 0;
+    chip_reset(1000);
+    tap_reset_trst();
+    tap_idle(1);
+    tap_dr(32, 64'h0, out);
+    check_equal("IDCODE at the end", out[31:0], IDCODE);
+  endtask
+
+  // Pixel-path reset through CONTROL in mid-field, after the solve
+  task automatic pixel_reset_pulse(bit [31:0] control, real hold_ns);
+    @(field_started);
+    #(9000 * clk_period);
+    pmon.suspend();
+    close_field(1'b0);
+    pix_held = 1;
+    if (control[1]) solver_held = 1;
+    reg_write(REG_CONTROL, control);
+    sched.reset_pixel_path();
+    if (control[1]) sched.reset_solver($realtime);
+    #(hold_ns);
+    reg_write(REG_CONTROL, 32'h0);
+    // First access after the release: a pixel table read
+    reg_expect("degamma read after the pixel-path reset", 16'(BASE_DEGAMMA + 2 * PALETTE[6]),
+               model.degamma[PALETTE[6]][31:0]);
+    pix_held = 0;
+    solver_held = 0;
+    panel_resume_pending = 1;
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] words [$];
+    bit [31:0] value;
+    small_format();
+    with_settings(0, 16'hFFFF, 0, 1000);
+    pictures = '{101};
+
+    // DR-1: write on the first SCLK edge of the first frame 1 us after a minimum rst_n
+    chip_reset(1000);
+    #(1000 - 40 * clk_period);
+    reg_write(REG_TARGET_MIX, 32'h5A);
+    reg_expect("TARGET_MIX written in the first frame after rst_n", REG_TARGET_MIX, 32'h5A, 32'hFF);
+
+    // rst_n in the middle of a data word: the rest of the frame is ignored
+    words = '{32'h0000_1111, 32'h0000_0022, 32'h0000_3333, 32'h0000_0044};
+    spi_lock();
+    spi_header(8'h02, REG_MEAN_MUL);
+    for (int w = 0; w < 4; w++)
+      for (int i = 31; i >= 0; i--) begin
+        bit unused;
+        if (w == 1 && i == 15) begin
+          rst_n = 0;
+          #1000;
+          rst_n = 1;
+        end
+        spi_clock(words[w][i], unused);
+      end
+    spi_end();
+    spi_unlock();
+    #(1000);
+    spi_read(REG_MEAN_MUL, 4, words);
+    check_equal("MEAN_MUL after rst_n in a frame", words[0] & 32'hFFFF, 6991);
+    check_equal("TARGET_MIX after rst_n in a frame", words[1] & 32'hFF, 0);
+    check_equal("DEFAULT_BL after rst_n in a frame", words[2] & 32'hFFFF, 16'hFFFF);
+    check_equal("LATCH_LINE after rst_n in a frame", words[3] & 32'h3FF, 0);
+
+    // spi_cs_n high in mid-word drops the word; the next frame starts clean
+    spi_lock();
+    spi_header(8'h02, REG_TARGET_MIX);
+    for (int i = 31; i >= 16; i--) begin
+      bit unused;
+      spi_clock(1'b1, unused);
+    end
+    spi_cs_n = 1;
+    #100;
+    spi_unlock();
+    reg_write(REG_DEFAULT_BL, 32'h1234);
+    spi_read(REG_TARGET_MIX, 2, words);
+    check_equal("TARGET_MIX after an aborted frame", words[0] & 32'hFF, 0);
+    check_equal("DEFAULT_BL after an aborted frame", words[1] & 32'hFFFF, 32'h1234);
+
+    // Traffic, then rst_n at several phases of the clocks and of an LED transfer
+    bring_up();
+    wait_fields(4);
+    report_progress("resets, running");
+    for (int phase = 0; phase < 3; phase++) begin
+      @(field_started);
+      #(1500 * clk_period + phase * 2.9);
+      chip_reset(1000);
+      write_settings();
+      release_resets();
+      wait_fields(4);
+      report_progress($sformatf("resets, after rst_n at phase %0d", phase));
+    end
+
+    // Each register reset alone, then both together
+    pixel_reset_pulse(32'h1, 2000);
+    wait_fields(4);
+    report_progress("resets, after PIX_RESET");
+    @(field_started);
+    #(1500 * clk_period);
+    reg_write(REG_CONTROL, 32'h2);
+    solver_held = 1;
+    sched.reset_solver($realtime);
+    reg_write(REG_CONTROL, 32'h0);
+    solver_held = 0;
+    reg_expect("CONTROL after SOLVER_RESET", REG_CONTROL, 32'h0, 32'h3);
+    wait_fields(4);
+    report_progress("resets, after SOLVER_RESET");
+    pixel_reset_pulse(32'h3, 2000);
+    wait_fields(4);
+    #(9000 * clk_period);
+    check_status("resets");
+    report_progress("resets, after both");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  real watchdog_ms = 60.0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("watchdog_ms=%f", watchdog_ms));
+    #(watchdog_ms * 1e6);
+    $display("ERROR: watchdog after %0.1f ms of simulated time", watchdog_ms);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int total;
+    model = new();
+    sched = new(model);
+    pmon.model = model;
+    cur_ctx = null;
+    $display("bench: test %s, clk period %0.3f ns", test_name, clk_period);
+    model_selftest();
+    fork
+      video_loop();
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "fields": test_fields();
+      "fifo": test_fifo();
+      "overrun": test_overrun();
+      "startup": test_startup();
+      "dim": test_dim();
+      "solver": test_solver();
+      "format": test_format();
+      "spi": test_spi();
+      "mbist": test_mbist();
+      "resets": test_resets();
+      "jtag": test_jtag();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+    total = errors + pmon.errors + lmon.errors + model.errors;
+    $display("bench: %0d fields, %0d panel lines (%0d pixels), %0d LED frames, %0d latches, %0d SPI table words",
+             accepted_fields, pmon.lines_checked, pmon.pixels_checked, lmon.frames_checked,
+             lmon.latches_checked, words_loaded);
+    $display("FIGURE cycles %0d", clk_cycles);
+    if (total == 0) $display("BENCH PASS");
+    else begin
+      $display("bench: %0d errors", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
