@@ -30,6 +30,17 @@ foreach {launch capture} {
   set_false_path -hold -from [all_registers -clock $launch] -to [crossing_ends $capture]
 }
 
+# Bound the lockup latches into the next domain's scan inputs outside scan
+# Scan enable is held low in these modes, so a lockup latch never feeds its
+# flop, and the two clocks are asynchronous. The path is bounded like any other
+# crossing instead of being timed as a half cycle between unrelated edges.
+# Shift times it on the common tester waveform.
+set lockups [get_cells -quiet scan_lockup_*]
+if {$constraint_mode in {func mbist tap} && [llength $lockups] > 0} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
+}
+
 # Bound spi_cs_n and jtag_trst_n into their clk synchronizers
 # Both pins are timed against their own clocks (spi_sclk, jtag_tck) for the
 # SPI and TAP logic. The clk side samples spi_cs_n to release the SPI hold,

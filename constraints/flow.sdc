@@ -25,3 +25,36 @@ foreach clock {clk vid_clk spi_sclk} {
 }
 
 source [file join $constraint_dir crossings.sdc]
+
+# Bound the test-only paths by the shift timing
+# With test_mode free, scan enable, the TAP's scan_mode register and the reset
+# bypass are otherwise timed as functional same-cycle paths, which repair
+# would chase. All three switch only in scan, at the 40 ns tester period, with
+# 16 ns of each port's budget outside. Hold stays checked, and the functional
+# paths of these ports keep their own bounds. The SCE pins exist only once the
+# flow has inserted scan.
+set shift_period 40.0
+set shift_port_ns 16.0
+set scan_enable_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SCE"]
+if {[llength $scan_enable_pins] > 0} {
+  set_max_delay [expr {$shift_period - $shift_port_ns}] -from [get_ports vid_de] -to $scan_enable_pins
+}
+set scan_mode_register [get_cells u_core.u_jtag_tap.scan_mode*]
+set reset_bypass [get_pins u_core.*.u_bypass/X]
+set_max_delay $shift_period -from $scan_mode_register
+set_max_delay [expr {$shift_period - $shift_port_ns}] -from [get_ports rst_n] -through $reset_bypass
+
+# Bound scan_mode through the reset bypass by the shift period as well
+# The crossing bound from the TAP's clock into clk names the same reset pins
+# and would win over the line above.
+set_max_delay $shift_period -from $scan_mode_register -through $reset_bypass -to [all_registers -async_pins]
+
+# Bound the lockup latches into their scan inputs by half a shift period
+# A lockup latch opens on the falling edge of its own clock and the next flop
+# captures on the following rising edge of the common tester waveform. The
+# functional periods here would pair unrelated edges of two clocks.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  set_max_delay [expr {$shift_period / 2}] -from $lockups
+}
+
