@@ -68,19 +68,30 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TCON_SCAN_REPORT = $(WORK_HOME)/scan_chains.rpt
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too, and CTS_ARGS replaces the flow's own cluster and
-# distance settings, so they are repeated here. The tree builder spends skew on timing unless
-# bounded.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 150 -max_skew 0.15
+# The kit's fanout limit of 8 binds the tree too, and CTS_ARGS replaces the flow's own cluster
+# setting, so it is repeated here. The tree builder spends skew on timing unless bounded. A
+# distance between buffers of 150 um made the tree 51 levels deep (3.5 ns of latency), and the
+# tree builder needs none, so it is left out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/constraints.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Routing took 0.05 ns of the hold margin at the SRAM inputs, so the repairs keep 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+
+# Design rule repair
+# Extracted wires came out up to 6% over the estimates of global routing (a read data flop of
+# coef_ram1 at 317 fF against its 300 fF limit), so capacitance and slew are repaired with 20% in hand.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/constraints.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/constraints.tcl

@@ -23,24 +23,27 @@ proc capture_flops { macro } {
   return $flops
 }
 
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Find the tree net one stage up, through a buffer or a pair of inverters
 proc tree_parent { net } {
   set inverted 0
   for { set depth 0 } { $depth < 2 && $net != "NULL" } { incr depth } {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" || ![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName] -> kind] } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName] -> kind] } {
       return NULL
     }
     set net [[$driver findITerm A] getNet]
-    if { $kind == "buf" && !$inverted } {
-      return $net
+    if { $kind == "inv" } {
+      set inverted [expr { !$inverted }]
     }
-    set inverted [expr { !$inverted }]
     if { !$inverted } {
       return $net
     }
@@ -52,61 +55,65 @@ proc pin_arrival { inst pin } {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
 }
 
-# Hang each SRAM clock gate higher on the register tree until the macro is clocked no later
-# than its capture flops, one buffer level at a time
-# The macro's clock-to-output is most of the read path, so an early macro clock is read margin.
+proc load_count { net } {
+  return [expr { [llength [$net getITerms]] - 1 }]
+}
+
+# Hang each SRAM clock gate on the register tree, one level above its earliest capture flop's
+# leaf and higher until the macro is clocked about 0.5 ns ahead of its read data flops
+# The macro's clock-to-output is most of the read path, so an early macro clock is read margin,
+# and it covers most of the hold at the macro inputs. Nets that already drive eight pins are
+# passed over, to keep the kit's fanout limit.
+set lead_target 0.5
+set lead_accept 0.4
 set block [ord::get_db_block]
 foreach macro [$block getInsts] {
   if { [[$macro getMaster] getType] != "BLOCK" } {
     continue
   }
-  set clock_net [[$macro findITerm A_CLK] getNet]
-  set gate {}
-  set last_master none
-  for { set depth 0 } { $depth < 8 && $gate == "" && $clock_net != "NULL" } { incr depth } {
-    set driver {}
-    foreach iterm [$clock_net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" } {
-      break
-    }
-    set last_master [[$driver getMaster] getName]
-    if { [string match *gcp* [[$driver getMaster] getName]] } {
-      set gate $driver
-    } elseif { [regexp {^sg13g2_(buf|inv)} [[$driver getMaster] getName]] } {
-      set clock_net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
+  set gate [net_driver [[$macro findITerm A_CLK] getNet]]
   set flops [capture_flops $macro]
-  if { $gate == "" || [llength $flops] == 0 } {
-    utl::warn FLW 501 "[$macro getName]: clock driven by $last_master, [llength $flops] capture flops"
-    continue
-  }
-  set flop_arrival 1e9
-  foreach flop $flops {
-    set flop_arrival [expr { min($flop_arrival, [pin_arrival $flop CLK]) }]
+  if { $gate == "NULL" || ![string match *gcp* [[$gate getMaster] getName]] || [llength $flops] == 0 } {
+    utl::error FLW 501 "[$macro getName]: no clock gate or no capture flops found"
   }
   set gate_pin [$gate findITerm CLK]
-  for { set level 0 } { $level < 4 } { incr level } {
-    set macro_arrival [pin_arrival $macro A_CLK]
-    if { $macro_arrival <= $flop_arrival } {
-      break
-    }
-    set parent [tree_parent [$gate_pin getNet]]
-    if { $parent == "NULL" } {
-      break
-    }
-    $gate_pin disconnect
-    $gate_pin connect $parent
-    estimate_parasitics -placement
+  if { [$gate_pin getNet] != "NULL" } {
+    utl::warn FLW 502 "[$macro getName]: clock gate [$gate getName] was left on the tree"
+    continue
   }
-  puts [format "SRAM clock: %s at %.3f ns, capture flops from %.3f ns, raised %d levels" \
-    [$macro getName] [pin_arrival $macro A_CLK] $flop_arrival $level]
+  set earliest [lindex $flops 0]
+  foreach flop $flops {
+    if { [pin_arrival $flop CLK] < [pin_arrival $earliest CLK] } {
+      set earliest $flop
+    }
+  }
+  set flop_arrival [pin_arrival $earliest CLK]
+  set tap [tree_parent [[$earliest findITerm CLK] getNet]]
+  set chosen NULL
+  set lead 0.0
+  set levels 0
+  while { $tap != "NULL" } {
+    incr levels
+    if { [load_count $tap] < 8 } {
+      if { $chosen != "NULL" } {
+        $gate_pin disconnect
+      }
+      $gate_pin connect $tap
+      set chosen $tap
+      estimate_parasitics -placement
+      set flop_arrival [pin_arrival $earliest CLK]
+      set lead [expr { $flop_arrival - [pin_arrival $macro A_CLK] }]
+      if { $lead >= $lead_accept } {
+        break
+      }
+    }
+    set tap [tree_parent $tap]
+  }
+  if { $chosen == "NULL" } {
+    utl::error FLW 503 "[$macro getName]: no tap with room on the register tree"
+  }
+  puts [format "SRAM clock: %s at %.3f ns, capture flops from %.3f ns, lead %.3f ns, %d levels up on %s" \
+    [$macro getName] [pin_arrival $macro A_CLK] $flop_arrival $lead $levels [$chosen getName]]
 }
 
 # Repair setup on the functional paths, with test_mode held low by constraints.tcl
@@ -114,7 +121,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 unset_case_analysis [get_ports test_mode]
 
-# Repair hold on every path, scan shift included
+# Repair hold on every path at both corners, scan shift included
 # This pass alone frees test_mode and scan enable, as the constraints intend.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

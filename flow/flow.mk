@@ -51,8 +51,23 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# Add the seal ring and metal fill to the merged GDS
+# The kit's filler fills only inside a seal ring, so the ring is drawn first. Its Activ and poly
+# step is left out: it takes far longer than the rest on a die of this size.
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_WORK = $(LAYOUT_WORK)/objects/ihp-sg13g2/tcon/base
+KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
+
 gds: final
 	$(ORFS) gds
+	mkdir -p $(GDS_WORK)
+	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=seal \
+	  -rd input=$(LAYOUT_RESULTS)/6_1_merged.gds -rd output=$(GDS_WORK)/6_2_sealed.gds
+	$(KLAYOUT_SG13) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$(GDS_WORK)/6_3_filled.gds $(GDS_WORK)/6_2_sealed.gds
+	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=flatten \
+	  -rd reference=$(GDS_WORK)/6_2_sealed.gds -rd input=$(GDS_WORK)/6_3_filled.gds \
+	  -rd output=$(LAYOUT_RESULTS)/6_final.gds
 
 # Write the placed DEF, its figures and a picture
 # The picture needs OpenROAD's own viewer.
@@ -98,3 +113,23 @@ place-gate:
 placed-netlist:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
 	  TCON_NETLIST_DB=$(LAYOUT_RESULTS)/3_place.odb TCON_NETLIST_OUT=$(LAYOUT_WORK)/placed.v
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+VIEWS_DIR = $(LAYOUT_WORK)/views
+LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+view_libs = $(LIB_DIR)/sg13g2_stdcell_$(1).lib $(wildcard $(LIB_DIR)/sg13g2_io_$(2).lib) \
+  $(foreach size,256x48 512x16 512x32 512x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(3).lib)
+
+views:
+	mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  TCON_VIEW_CORNER=slow TCON_VIEWS_DIR=$(VIEWS_DIR) TCON_VIEW_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	  TCON_VIEW_LIBS="$(call view_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)"
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  TCON_VIEW_CORNER=fast TCON_VIEWS_DIR=$(VIEWS_DIR) TCON_VIEW_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	  TCON_VIEW_LIBS="$(call view_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)"
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/tcon_chip.gds
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/tcon_chip.spef
+	cp $(PROJECT_DIR)/constraints/*.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
