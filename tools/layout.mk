@@ -1,3 +1,13 @@
 # Layout tool
 
 export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# Own layout checks on the routed database, run in the layout tool
+LAYOUT_CHECK_THREADS ?= 4
+
+.PHONY: check-hold-buffers check-clock-macros
+check-hold-buffers:
+	$(OPENROAD_EXE) -no_init -threads $(LAYOUT_CHECK_THREADS) -exit scripts/check_hold_buffers.tcl
+
+check-clock-macros:
+	$(OPENROAD_EXE) -no_init -threads $(LAYOUT_CHECK_THREADS) -exit scripts/check_clock_macros.tcl

@@ -10,7 +10,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/tcon_chip.v
 SYNTH_SDC ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth eqcheck eqcheck-placed
+.PHONY: synth equivalence equivalence-placed
 
 # Synthesize at the slow corner against the functional constraints
 synth: $(SYNTH_NETLIST)
@@ -40,11 +40,18 @@ define prove_netlist
 endef
 
 # Prove the synthesized netlist
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	$(call prove_netlist,$(SYNTH_NETLIST),$(realpath $(SYNTH_DIR))/eqcheck)
 
 # Prove the placed netlist, with its scan chains
 PLACED_NETLIST ?= $(BUILD)/tcon/placed.v
 
-eqcheck-placed: $(SYNTH_NETLIST)
+equivalence-placed: $(SYNTH_NETLIST)
 	$(call prove_netlist,$(PLACED_NETLIST),$(realpath $(SYNTH_DIR))/eqcheck_placed)
+
+# Fail early when one of the tools is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(EQCHECK) laypnr poppy; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
