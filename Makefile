@@ -6,7 +6,7 @@ THREADS ?= 8
 
 export BUILD THREADS
 
-.PHONY: all test bench lint synth eqcheck early flow place route final gds views signoff ci clean
+.PHONY: all test bench early signoff ci clean
 
 all: gds
 

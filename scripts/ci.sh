@@ -50,7 +50,7 @@ step floorplan make -f flow/flow.mk check-floorplan
 
 # Equivalence of the placed netlist with the RTL
 step placed-netlist make -f flow/flow.mk placed-netlist NUM_CORES="$threads"
-step eqcheck make -f tools/tools.mk eqcheck-placed THREADS="$threads"
+step equivalence make -f tools/tools.mk equivalence-placed THREADS="$threads"
 
 # Constraints of every mode against the limits, on the placed design
 signoff_step early signoff/tcon.toml --early build/tcon/placed.def --out build/signoff/ci-early -j "$threads"
