@@ -933,11 +933,30 @@ module tcon_tb;
     end
   endtask
 
+  // Bounds of a solve: the sweeps alone take 8 x 128 x ceil(25/N) cycles
+  function automatic int solve_least();
+    return 8 * 128 * ((25 + mac_lanes - 1) / mac_lanes);
+  endfunction
+
+  function automatic int solve_goal();
+    return solve_least() + 64;
+  endfunction
+
+  // Loose ceiling where zone_stats takes many stats-RAM cycles during the solve
+  localparam int SOLVE_CEILING = 8192;
+
+  function automatic void check_solve_cycles(string tag, int value, int ceiling);
+    if (value < solve_least() || value > ceiling)
+      fail($sformatf("%s: SOLVE_CYCLES %0d outside %0d to %0d", tag, value, solve_least(), ceiling));
+  endfunction
+
   task automatic read_solve_cycles();
     bit [31:0] value;
     reg_read(REG_SOLVE_CYCLES, value);
     solve_cycles_seen = value[15:0];
     if (value != 0) sched.solve_time = (value[15:0] + 300) * clk_period;
+    check_equal("SOLVE_CYCLES bits 31:16", value[31:16], 0);
+    check_solve_cycles("after a solve", value[15:0], SOLVE_CEILING);
   endtask
 
   // Blank transfer of a video loss, due one watchdog period after the last accepted VSYNC;
@@ -1106,7 +1125,13 @@ module tcon_tb;
       fail($sformatf("SOLVE_CYCLES %0d against the goal of %0d", solve_cycles_seen,
                      8 * 128 * ((25 + mac_lanes - 1) / mac_lanes) + 64));
     #(12000 * clk_period);
+
+    // Read SOLVE_CYCLES after this field's solve, and again before the next one ends
+    reg_read(REG_SOLVE_CYCLES, value);
+    check_solve_cycles("workload", value[15:0], solve_goal());
+    $display("workload: SOLVE_CYCLES %0d, goal %0d (t=%0t)", value[15:0], solve_goal(), $realtime);
     check_status("workload");
+    reg_expect("SOLVE_CYCLES read again before the next solve ends", REG_SOLVE_CYCLES, value);
     wait_fields(2);
     check_flags("workload");
   endtask
@@ -1161,6 +1186,7 @@ module tcon_tb;
     wait_fields(6);
     report_progress("fifo at 75 MHz");
     check_flags("fifo at 75 MHz");
+    panel_underflow();
 
     // Slow pixel clock between fields
     stop_video();
@@ -1170,12 +1196,69 @@ module tcon_tb;
     fmt_h_total = 152;
     fmt_lines = 40;
     fmt_v_start = 4;
+    fmt_active = 32;
     #(1000);
     panel_resume_pending = 1;
     video_on = 1;
     wait_fields(5);
     report_progress("fifo at 25 MHz");
     check_flags("fifo at 25 MHz");
+  endtask
+
+  // Run the panel FIFO empty within lines, then see the flag clear and stay clear
+  task automatic panel_underflow();
+    bit [31:0] flags_set;
+    bit [31:0] flags_cleared;
+    real normal_period;
+
+    // Add lines below the grid, where a slow clk leaves the statistics alone
+    stop_video();
+    fmt_lines = 56;
+    fmt_active = 36;
+    video_on = 1;
+    wait_fields(1);
+
+    // Slow clk to a quarter for three lines. This is outside the operating range on purpose:
+    // the pixel FIFO drops words and the panel FIFO runs empty, for which the specification
+    // defines only the flag, so the panel is not judged until a pixel-path reset realigns it.
+    @(field_started);
+    #(((fmt_v_start + 32) * fmt_h_total + 30) * vid_period);
+    pmon.suspend();
+    normal_period = clk_period;
+    clk_period = 4.0 * normal_period;
+    $display("fifo: clk slowed to %0.3f ns for three lines below the grid (t=%0t)", clk_period, $realtime);
+    #(3 * fmt_h_total * vid_period);
+    clk_period = normal_period;
+
+    // Flag set, cleared by writing 1 to it alone
+    #(200 * clk_period);
+    reg_read(REG_FLAGS, flags_set);
+    if (!flags_set[FLAG_PANEL_UNDERFLOW])
+      fail($sformatf("PANEL_UNDERFLOW not set by an empty panel FIFO (FLAGS %08b)", flags_set[7:0]));
+    reg_write(REG_FLAGS, 32'(1) << FLAG_PANEL_UNDERFLOW);
+    reg_read(REG_FLAGS, flags_cleared);
+    if (flags_cleared[FLAG_PANEL_UNDERFLOW]) fail("PANEL_UNDERFLOW still set after writing 1 to it");
+    check_equal("FLAGS other than PANEL_UNDERFLOW after its clear", flags_cleared[6:0], flags_set[6:0]);
+    $display("fifo: FLAGS %08b after the slow lines, %08b after the clear (t=%0t)",
+             flags_set[7:0], flags_cleared[7:0], $realtime);
+
+    // Lost pixel words may split or join the lines below the grid
+    maybe_flags[FLAG_SHORT_LINE] = 1;
+    maybe_flags[FLAG_LONG_LINE] = 1;
+    check_flags("fifo after the slow lines");
+    maybe_flags = 0;
+
+    // Realign the panel, then a normal clock keeps the flag clear
+    pixel_reset_pulse(32'h1, 2000);
+    wait_fields(2);
+    stop_video();
+    fmt_lines = 52;
+    fmt_active = 32;
+    video_on = 1;
+    wait_fields(2);
+    #(9000 * clk_period);
+    check_flags("fifo after the pixel-path reset");
+    report_progress("fifo, panel underflow");
   endtask
 
   task automatic test_overrun();
@@ -1284,6 +1367,66 @@ module tcon_tb;
     check_status("solver");
     check_flags("solver");
     report_progress("solver");
+    one_line_zones();
+  endtask
+
+  // ZONE_SIZE with MEAN_MUL to match, written between fields
+  task automatic set_zone_size(int zone_w, int zone_h);
+    int mul;
+    zone_w_reg = zone_w;
+    zone_h_reg = zone_h;
+    mul = int'((2.0 ** 24) / (zone_w * zone_h) + 0.5);
+    if (mul > 65535) mul = 65535;
+    model.mean_mul = 16'(mul);
+    reg_write(REG_ZONE_SIZE, (32'(zone_h) << 16) | 32'(zone_w));
+    reg_write(REG_MEAN_MUL, 32'(mul));
+  endtask
+
+  // Zones one line high, at the least width and then below it. Line 1 of a field then starts
+  // a zone row, and its column values come from the running line count alone. At ZONE_W = 2
+  // the segment ends outrun the stats-RAM frames: the queue fills and drops segments, whose
+  // zones keep their old words. The picture is the same in every field and TARGET_MIX is 0,
+  // so an old word equals a new one, and the model holds for every zone. The picture lights
+  // a zone in row 1 and none in row 0, so line 1 shows which zone row its values came from.
+  // Lines and blanking are close to the least that the specification allows, so the solver's
+  // statistics reads run on into the first line and meet the stats-RAM frames there.
+  task automatic one_line_zones();
+    stop_video();
+    target_mix_reg = 0;
+    model.target_mix = 0;
+    reg_write(REG_TARGET_MIX, 32'h0);
+
+    // Mark the table entries of both sizes and of the fields around the change
+    prepass();
+    pictures = '{211};
+    fmt_h_total = 68;
+    fmt_h_start = 2;
+    fmt_lines = 120;
+    fmt_v_start = 1;
+    fmt_active = 8;
+    zone_w_reg = 2;
+    zone_h_reg = 1;
+    prepass();
+    set_zone_size(4, 1);
+    prepass();
+    load_needed();
+    video_on = 1;
+
+    // Two frames of the picture at ZONE_W = 4 fill every stats region
+    do wait_fields(1); while (sched.field_id != 0 || cur_picture != 211);
+    wait_fields(6);
+    #(9000 * clk_period);
+    check_flags("solver, zones of 4 x 1");
+    report_progress("solver, zones of 4 x 1");
+
+    stop_video();
+    set_zone_size(2, 1);
+    video_on = 1;
+    wait_fields(6);
+    #(9000 * clk_period);
+    check_status("solver, zones of 2 x 1");
+    check_flags("solver, zones of 2 x 1");
+    report_progress("solver, zones of 2 x 1");
   endtask
 
   task automatic test_format();
