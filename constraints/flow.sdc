@@ -20,8 +20,8 @@ foreach clock {clk vid_clk spi_sclk} {
   if {$clock ne "vid_clk"} {
     set scan_in [concat $scan_in [get_ports {vid_data[0] vid_data[1] vid_data[2] vid_data[3] vid_data[4] vid_data[5] vid_data[6] vid_data[7] vid_de}]]
   }
-  set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay $scan_in
-  set_output_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports {pnl_data[*]}]
+  set_input_delay -clock $clock -min 0.0 -add_delay $scan_in
+  set_output_delay -clock $clock -min 0.0 -add_delay [get_ports {pnl_data[*]}]
 }
 
 source [file join $constraint_dir crossings.sdc]

@@ -35,10 +35,12 @@ if {!$test_timing} {
   set spi_ns 16.0
 }
 
-# Video in, after vid_clk
+# Video in, after vid_clk at its pad
+# The budgets of interfaces whose clock comes in on a pad count from that pad's edge, so they
+# take the clock alone; the tree's latency then counts against hold, which repair covers.
 set video_in [get_ports {vid_data[*] vid_de vid_hsync vid_vsync}]
-set_input_delay {*}[at_mean_arrival vid_clk] -max $video_in_ns $video_in
-set_input_delay {*}[at_mean_arrival vid_clk] -min 0.0 $video_in
+set_input_delay -clock vid_clk -max $video_in_ns $video_in
+set_input_delay -clock vid_clk -min 0.0 $video_in
 
 # Panel out, before the forwarded pnl_clk
 set panel_out [get_ports {pnl_data[*] pnl_field[*] pnl_de pnl_hsync pnl_vsync}]
@@ -52,21 +54,21 @@ set_output_delay {*}[at_mean_arrival led_clk] -min 0.0 $led_out
 
 # SPI; the host samples MISO one full period after it changes
 set spi_in [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}[at_mean_arrival spi_sclk] -max $spi_ns $spi_in
-set_input_delay {*}[at_mean_arrival spi_sclk] -min 0.0 $spi_in
-set_output_delay {*}[at_mean_arrival spi_sclk] -max $spi_ns [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max $spi_ns $spi_in
+set_input_delay -clock spi_sclk -min 0.0 $spi_in
+set_output_delay -clock spi_sclk -max $spi_ns [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # Reset and test mode, from the tester on clk in shift and capture
 if {$test_timing} {
-  set_input_delay {*}[at_mean_arrival clk] -max 16.0 [get_ports {rst_n test_mode}]
-  set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {rst_n test_mode}]
+  set_input_delay -clock clk -max 16.0 [get_ports {rst_n test_mode}]
+  set_input_delay -clock clk -min 0.0 [get_ports {rst_n test_mode}]
 }
 
 # JTAG, 20 ns each way from the falling TCK, in every mode
 # TDO changes on the falling edge and the host samples it on the next one.
 set jtag_in [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
-set_input_delay {*}[at_mean_arrival jtag_tck] -clock_fall -max 20.0 $jtag_in
-set_input_delay {*}[at_mean_arrival jtag_tck] -clock_fall -min 0.0 $jtag_in
-set_output_delay {*}[at_mean_arrival jtag_tck] -clock_fall -max 20.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival jtag_tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock jtag_tck -clock_fall -max 20.0 $jtag_in
+set_input_delay -clock jtag_tck -clock_fall -min 0.0 $jtag_in
+set_output_delay -clock jtag_tck -clock_fall -max 20.0 [get_ports jtag_tdo]
+set_output_delay -clock jtag_tck -clock_fall -min 0.0 [get_ports jtag_tdo]
