@@ -270,6 +270,58 @@ for { set band 0 } { $band < $chain_count } { incr band } {
   set start $end
 }
 
+# Keep each synchronizer's first stage right ahead of its second stage, in the second stage's chain
+# A first stage must feed one flop of its own clock and nothing else, so its Q may only reach the
+# next stage, by D and scan-in alike.
+array set successor {}
+array set chain_of {}
+foreach k [array names members] {
+  foreach inst $members($k) {
+    set chain_of($inst) $k
+  }
+}
+foreach k [array names members] {
+  foreach inst $members($k) {
+    set q_net [[$inst findITerm Q] getNet]
+    if { !$first_stage($inst) || $q_net == "NULL" } {
+      continue
+    }
+    foreach iterm [$q_net getITerms] {
+      set load [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "D" && [info exists chain_of($load)] && $domain($load) == $domain($inst) } {
+        set successor($inst) $load
+      }
+    }
+  }
+}
+foreach inst [array names successor] {
+  set k $chain_of($inst)
+  set index [lsearch -exact $members($k) $inst]
+  set members($k) [lreplace $members($k) $index $index]
+  lappend members($chain_of($successor($inst))) $inst
+}
+puts "Scan: [array size successor] first stages kept ahead of their second stages"
+
+# Put each first stage back in front of its second stage once a chain is ordered
+proc join_stages { order } {
+  global successor
+  set leaders {}
+  foreach inst [array names successor] {
+    dict set leaders $successor($inst) $inst
+  }
+  set joined {}
+  foreach inst $order {
+    if { [info exists successor($inst)] } {
+      continue
+    }
+    if { [dict exists $leaders $inst] } {
+      lappend joined [dict get $leaders $inst]
+    }
+    lappend joined $inst
+  }
+  return $joined
+}
+
 # Order a chain west to east in 40 um columns, up and down alternately
 set column_width 40.0
 proc serpentine { insts } {
@@ -356,6 +408,7 @@ foreach k [lsort -integer [array names members]] {
     lappend order {*}[serpentine $groups([lindex $entry 0])]
   }
   lappend order {*}[serpentine $closing] $tail($k)
+  set order [join_stages $order]
 
   # Connect scan-in, flop to flop with a lockup latch at each change of domain, and scan-out
   set previous_net $scan_in_net($k)

@@ -2,6 +2,10 @@
 include = "signoff/tcon.limits.toml"
 design = "design.json"
 
+# The run whose activity gives power: the workload, or test=mbist for the MBIST power run
+[vars]
+power_workload = "test=workload"
+
 # Synthesis netlist, and the routed layout from the flow's results
 [files]
 synth = "build/tcon/synth/tcon_chip.v"
@@ -109,12 +113,14 @@ reason = "The SPI shift logic is reset asynchronously while rst_n is low, spi_cs
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist", "tap"]
+gated_by = ["vid_de"]
 reason = "rst_n asserts asynchronously and is released through a sync_reset in each of clk and vid_clk."
 
 # Reset: the pixel-path reset bits into vid_clk
 [[crossing]]
 scheme = "reset"
 from = ["u_core.pix_hold"]
+gated_by = ["vid_de"]
 reason = "The pixel-path reset level (CONTROL.PIX_RESET or the MBIST reset request) is held in one clk register, which resets the vid_clk side of the pixel path through its own sync_reset."
 
 # JTAG TRST_N as an MBIST stop request
@@ -122,6 +128,7 @@ reason = "The pixel-path reset level (CONTROL.PIX_RESET or the MBIST reset reque
 scheme = "reset"
 from = ["jtag_trst_n"]
 to = ["u_core.u_mbist.u_stop_sync.stage1"]
+gated_by = ["vid_de"]
 reason = "A TAP reset asks MBIST to stop; the request is synchronized into clk."
 
 # SPI chip select into clk
@@ -129,6 +136,7 @@ reason = "A TAP reset asks MBIST to stop; the request is synchronized into clk."
 scheme = "synchroniser"
 from = ["spi_cs_n"]
 to = ["u_core.u_spi_port.u_cs_n_sync.stage1"]
+gated_by = ["vid_de"]
 reason = "spi_cs_n high, synchronized into clk, clears the SPI hold flag after core reset."
 
 [[crossing]]
@@ -141,16 +149,19 @@ reason = "In the SPI logic spi_cs_n is the asynchronous frame reset and is timed
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_pix_fifo.u_fifo.wr_gray", "u_core.u_pix_fifo.u_fifo.rd_gray", "u_core.u_pnl_out.u_fifo.wr_gray", "u_core.u_pnl_out.u_fifo.rd_gray"]
+gated_by = ["vid_de"]
 reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop sync_bit."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_spi_port.request_toggle", "u_core.u_spi_port.ack_toggle", "u_core.u_pnl_out.underflow_toggle", "u_core.u_pnl_out.underflow_seen"]
+gated_by = ["vid_de"]
 reason = "Toggle handshakes: SPI requests and acknowledges, and the panel underflow flag and its acknowledge."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_jtag_tap.start_pulse", "u_core.u_jtag_tap.stop_pulse", "u_core.u_mbist.done", "u_core.u_mbist.running"]
+gated_by = ["vid_de"]
 reason = "MBIST start and stop from the TAP, held for a TCK period, and MBIST done and running back into the TAP."
 
 # Held words
@@ -175,8 +186,29 @@ from = ["u_core.u_spi_port.read_word"]
 to = ["u_core.u_spi_port.shift_out"]
 reason = "The read word is taken in clk at the address's last bit and held; the SPI side loads it eight dummy SCLK periods (800 ns at 10 MHz) later, which the frame format guarantees."
 
+# Scan enable and lockup latches in capture
+# The flow swaps every synchronizer stage for a scan flop, whose scan multiplexer selects on
+# vid_de in test mode; the entries above name it under gated_by, and in function it is held
+# low by test_mode.
+[[crossing]]
+scheme = "other"
+from = ["vid_de"]
+modes = ["capture"]
+reason = "In capture vid_de is scan enable, which the tester holds steady from before the capture pulse of one domain until after it; it changes only between pulses, on the 40 ns tester period."
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["capture"]
+reason = "A lockup latch at a change of clock domain in a chain feeds only the scan input of the next domain's first flop, which scan enable deselects during a capture pulse; it passes data in shift alone, where the clocks share one waveform."
+
 # Static inputs
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is tied low on the board and held high by the tester throughout scan."
+
+# Power from the workload run by default; the MBIST run is judged too, and the own IR script
+# takes the heavier of the two
+[power]
+workload = "$power_workload"
