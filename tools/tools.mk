@@ -15,7 +15,18 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # Synthesize at the slow corner against the functional constraints
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+# Redo synthesis when the content of its inputs changes, not their dates
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+
+.PHONY: synth-inputs
+synth-inputs:
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc) > $(SYNTH_STAMP).new
+	@cmp -s $(SYNTH_STAMP).new $(SYNTH_STAMP) && rm $(SYNTH_STAMP).new || mv $(SYNTH_STAMP).new $(SYNTH_STAMP)
+
+$(SYNTH_STAMP): synth-inputs
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
