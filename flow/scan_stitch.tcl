@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(TCON_SCAN_CHAINS)
 
 # Share with the procs below, because the flow sources hooks inside a proc
-global position column_width
+global position column_width domain
 
 # Place the cells once if the flow skipped it, since every pad pin is placed already
 set unplaced 0
@@ -195,7 +195,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
 
 # Pick each chain's head and tail
 # The head is the nearest flop of the scan-in pad's own domain, and the tail the nearest flop of the
-# panel register's domain, neither of them a synchronizer's first stage. The scan-in and scan-out paths then
+# panel register's domain, neither of them a synchronizer stage. The scan-in and scan-out paths then
 # stay inside one clock in every mode, also where the flop's scan input is timed in function.
 proc nearest_flop { candidates x y } {
   global position
@@ -228,7 +228,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
       if { [info exists taken($inst)] || $domain($inst) != $wanted } {
         continue
       }
-      if { $first_stage($inst) } {
+      if { $first_stage($inst) || [string match *stage2* [$inst getName]] } {
         continue
       }
       lappend candidates $inst
@@ -273,10 +273,11 @@ for { set band 0 } { $band < $chain_count } { incr band } {
 # Keep each synchronizer's first stage right ahead of its second stage, in the second stage's chain
 # A first stage must feed one flop of its own clock and nothing else, so its Q may only reach the
 # next stage, by D and scan-in alike.
-array set successor {}
+array unset ::stage_successor
+array set ::stage_successor {}
 array set chain_of {}
 foreach k [array names members] {
-  foreach inst $members($k) {
+  foreach inst [concat $members($k) $head($k) $tail($k)] {
     set chain_of($inst) $k
   }
 }
@@ -289,29 +290,35 @@ foreach k [array names members] {
     foreach iterm [$q_net getITerms] {
       set load [$iterm getInst]
       if { [[$iterm getMTerm] getName] == "D" && [info exists chain_of($load)] && $domain($load) == $domain($inst) } {
-        set successor($inst) $load
+        set ::stage_successor($inst) $load
       }
     }
   }
 }
-foreach inst [array names successor] {
+foreach inst [array names ::stage_successor] {
   set k $chain_of($inst)
   set index [lsearch -exact $members($k) $inst]
   set members($k) [lreplace $members($k) $index $index]
-  lappend members($chain_of($successor($inst))) $inst
+  lappend members($chain_of($::stage_successor($inst))) $inst
 }
-puts "Scan: [array size successor] first stages kept ahead of their second stages"
+puts "Scan: [array size ::stage_successor] first stages kept ahead of their second stages"
+foreach k [array names members] {
+  foreach inst $members($k) {
+    if { $first_stage($inst) && ![info exists ::stage_successor($inst)] } {
+      puts "Scan: first stage [$inst getName] has no second stage on a chain"
+    }
+  }
+}
 
 # Put each first stage back in front of its second stage once a chain is ordered
 proc join_stages { order } {
-  global successor
   set leaders {}
-  foreach inst [array names successor] {
-    dict set leaders $successor($inst) $inst
+  foreach inst [array names ::stage_successor] {
+    dict set leaders $::stage_successor($inst) $inst
   }
   set joined {}
   foreach inst $order {
-    if { [info exists successor($inst)] } {
+    if { [info exists ::stage_successor($inst)] } {
       continue
     }
     if { [dict exists $leaders $inst] } {
@@ -320,6 +327,34 @@ proc join_stages { order } {
     lappend joined $inst
   }
   return $joined
+}
+
+# Keep a lockup latch off a first stage's scan input: where a domain starts with a first stage,
+# take the next plain flop of that domain ahead of it
+proc shield_stages { order } {
+  global domain
+  set count [llength $order]
+  for { set i 0 } { $i < $count } { incr i } {
+    set inst [lindex $order $i]
+    if { ![info exists ::stage_successor($inst)] } {
+      continue
+    }
+    if { $i > 0 && $domain([lindex $order [expr { $i - 1 }]]) == $domain($inst) } {
+      continue
+    }
+    for { set j [expr { $i + 2 }] } { $j < $count } { incr j } {
+      set other [lindex $order $j]
+      if { $domain($other) != $domain($inst) } {
+        break
+      }
+      set previous [lindex $order [expr { $j - 1 }]]
+      if { ![info exists ::stage_successor($other)] && ![info exists ::stage_successor($previous)] } {
+        set order [linsert [lreplace $order $j $j] $i $other]
+        break
+      }
+    }
+  }
+  return $order
 }
 
 # Order a chain west to east in 40 um columns, up and down alternately
@@ -408,7 +443,7 @@ foreach k [lsort -integer [array names members]] {
     lappend order {*}[serpentine $groups([lindex $entry 0])]
   }
   lappend order {*}[serpentine $closing] $tail($k)
-  set order [join_stages $order]
+  set order [shield_stages [join_stages $order]]
 
   # Connect scan-in, flop to flop with a lockup latch at each change of domain, and scan-out
   set previous_net $scan_in_net($k)
