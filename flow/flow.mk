@@ -53,7 +53,9 @@ final: route
 
 # Add the seal ring and metal fill to the merged GDS
 # The kit's filler fills only inside a seal ring, so the ring is drawn first. Its Activ and poly
-# step is left out: it takes far longer than the rest on a die of this size.
+# step is left out: it takes far longer than the rest on a die of this size. The own fill step
+# draws Activ and GatPoly tiles outside the cells and refills Metal2 to Metal5 where the kit's
+# pattern leaves density windows short.
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_WORK = $(LAYOUT_WORK)/objects/ihp-sg13g2/tcon/base
 KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
@@ -67,7 +69,9 @@ gds: final
 	  -rd output_file=$(GDS_WORK)/6_3_filled.gds $(GDS_WORK)/6_2_sealed.gds
 	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=flatten \
 	  -rd reference=$(GDS_WORK)/6_2_sealed.gds -rd input=$(GDS_WORK)/6_3_filled.gds \
-	  -rd output=$(LAYOUT_RESULTS)/6_final.gds
+	  -rd output=$(GDS_WORK)/6_4_flat.gds
+	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=fill \
+	  -rd input=$(GDS_WORK)/6_4_flat.gds -rd output=$(LAYOUT_RESULTS)/6_final.gds
 
 # Write the placed DEF, its figures and a picture
 # The picture needs OpenROAD's own viewer.
@@ -133,3 +137,9 @@ views:
 	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/tcon_chip.spef
 	cp $(PROJECT_DIR)/constraints/*.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
+
+# Picture of the routed chip for the README, small enough to commit
+routed-picture:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=routed_picture \
+	  TCON_ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def TCON_PICTURE=$(PROJECT_DIR)/doc/figures/tcon_routed.png
