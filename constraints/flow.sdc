@@ -10,6 +10,12 @@ if {![file exists [file join $constraint_dir clocks.sdc]]} {
 source [file join $constraint_dir clocks.sdc]
 source [file join $constraint_dir io.sdc]
 
+# Repair hold on the video inputs with 0.15 ns to spare
+# These paths start at the vid_clk pad edge and end behind the whole vid_clk tree, and routing
+# after repair took up to 0.017 ns more than the margin at the fast corner. The sign-off
+# constraints keep the budget's own minimum of 0 ns.
+set_input_delay -clock vid_clk -min -0.15 [get_ports {vid_data[*] vid_de vid_hsync vid_vsync}]
+
 # Add the scan ports' hold on the shift clocks
 # test_mode and scan enable are left free here. In shift the tester drives
 # clk, vid_clk and spi_sclk with one waveform, so minimum delays on each let
