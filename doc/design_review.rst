@@ -202,6 +202,25 @@ specification and the testbench run (by its ``+test=`` name) or flow check that 
      - medium
      - Zones not yet updated enter as 0, in RTL and model
      - +test=solver
+   * - R3-1
+     - ``led_clk`` running between transfers shifts a frame out of the LED drivers' shift
+       registers before a latch at LATCH_LINE
+     - high
+     - ``led_clk`` pulses only for the 512 bits; the latch is taken on its own edge
+     - +test=workload, fields, mbist; ``led_link`` phase assertions
+   * - R3-2
+     - A constant on ``test_mode`` at the chip port stops at the input pad in the equivalence
+       proof, which then leaves test mode free in the core
+     - medium
+     - Proof runs on a copy of the I/O library without its pad flags
+     - equivalence of the placed netlist in CI
+   * - R3-3
+     - Cell count 39,334 at the first synthesis with N = 4, against the planned 32,000;
+       N = 2 would come nearer
+     - low
+     - None yet: N = 2 needs a new solver schedule (13 cycles a zone) and a longer least
+       field period; open
+     - open
 
 Cases worked through without a fault include the memory capacities (stats 416 of 512 words,
 coefficients 896 of 1,024, field 384 of 512), the iterate RAM bandwidth, a solve against a

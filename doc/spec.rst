@@ -8,7 +8,7 @@ sends every frame three times, once for each colour field, at 180 fields/s. For 
 chip measures the zones in that colour, solves the LED intensities whose spread light covers
 each zone's target, and sends the panel the field with each pixel compensated for the
 backlight that it will actually see. The chip is built in IHP SG13G2 with a 120 MHz core clock,
-about 32,000 standard cells, 11 single-port SRAMs and 80 pads. Its pins, registers, SPI frame
+about 39,000 logic cells (42,000 with buffers, ties, pads and macros at synthesis), 11 single-port SRAMs and 80 pads. Its pins, registers, SPI frame
 and TAP are given in the interface specification.
 
 
@@ -282,7 +282,8 @@ Because ``rst_n`` can fall in the middle of a host write, treat every table as u
 one frame of zeros and latches it at once, so the LED drivers do not show their power-up state.
 
 **Pixel path.** After the pixel-path reset ends, ``vid_in`` discards input up to the first
-rising edge of VSYNC. That VSYNC starts field R with frame parity 0.
+rising edge of VSYNC. That VSYNC starts field R with frame parity 0. A VSYNC that is already
+high when the reset ends counts as that first rising edge.
 
 **Scan.** In scan (``test_mode`` and ``scan_mode`` both set) every reset except the TAP's is
 taken straight from ``rst_n`` through the test bypass of its ``sync_reset``.
@@ -571,6 +572,11 @@ raster order. Each update uses the latest value of each neighbour. In sweep 1 a 
 not yet been updated in this solve enters as 0, so only zones j < z contribute, and no iterate is
 read before it is written. The reference model does the same. After sweep 8 the 128 values are
 the LED intensities of that colour, stored at field RAM address c*128 + z.
+
+The number of lanes N is 4. The first synthesis of the whole chip gave 39,334 logic cells
+(41,922 with buffers, ties, pads and macros) against a planned 32,000, so the planned size is
+corrected to that count. N = 2 would come nearer the planned size, but it needs a solver
+schedule of 13 cycles a zone and a least field period above 17,500 cycles, and is not built.
 
 With N = 4 MAC lanes the solver reads one coefficient word (four slots) a cycle and updates a
 zone every ceil(25/N) = 7 cycles, 8 x 128 x 7 = 7,168 cycles a colour. Each lane forms its

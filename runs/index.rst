@@ -1,0 +1,124 @@
+=========
+Run table
+=========
+
+Every layout run of the full chip, in order. Timing is func mode at the slow corner unless a
+cell says otherwise; hold is given as slow / fast. Placement and clock-tree figures use
+placement estimates, global-route figures use global-route estimates, and the figures marked
+sign-off come from the slack and electrical checks of the sign-off command on the extracted
+layout. Area is standard-cell area without fill. Each run that decided something has a record
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 10 14 16 10 12
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 0
+     - place
+     - -1.869 (ideal clocks)
+     - -13.72
+     - not timed
+     - 0
+     - not run
+     - 731,091
+   * - 1
+     - place
+     - -1.856
+     - -9.27
+     - not timed
+     - not run
+     - not run
+     - 732,862
+   * - 2
+     - cts
+     - +1.055
+     - 0
+     - +0.138 / +0.088
+     - not run
+     - not run
+     - 752,575
+   * - 3
+     - global route
+     - +1.099
+     - 0
+     - +0.073 / +0.075
+     - 0 over real capacity
+     - not run
+     - 756,636
+   * - 4
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - not measured
+   * - 5
+     - GDS
+     - +1.112 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0
+     - 756,657
+   * - 6
+     - GDS
+     - +0.912 (sign-off)
+     - 0
+     - +0.237 / +0.087 (sign-off)
+     - 0 over real capacity
+     - 0
+     - 752,887
+   * - 7
+     - GDS with seal ring and metal fill
+     - as run 6
+     - as run 6
+     - as run 6
+     - as run 6
+     - density fails
+     - 752,887
+
+   * - 8
+     - whole sign-off
+     - +0.912 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - 0 over real capacity
+     - density only
+     - 752,887
+   * - 9
+     - final
+     - not met: one input hold at fast
+     - 0
+     - -0.017 (sign-off, fast)
+     - not run
+     - 0
+     - not measured
+   * - 10
+     - final
+     - +0.9 (sign-off)
+     - 0
+     - -0.011 (sign-off, fast)
+     - not run
+     - 0
+     - not measured
+   * - 11
+     - GDS with own fill
+     - +0.848 (sign-off)
+     - 0
+     - +0.124 (sign-off, fast)
+     - 0 over real capacity
+     - see the whole run
+     - 757,367
+
+Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
+"Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
+"Run 11: video input hold guard".
