@@ -111,14 +111,14 @@ beside this table.
      - 0
      - not measured
    * - 11
-     - GDS with own fill
+     - GDS with own fill; whole sign-off (run 12): SIGNOFF OPEN
      - +0.848 (sign-off)
      - 0
      - +0.124 (sign-off, fast)
      - 0 over real capacity
-     - see the whole run
+     - 0 (router and DRC deck)
      - 757,367
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
-"Run 11: video input hold guard".
+"Run 11: video input hold guard" and "Run 12: whole sign-off on the run 11 chip".

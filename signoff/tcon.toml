@@ -209,6 +209,10 @@ from = ["test_mode"]
 reason = "test_mode is tied low on the board and held high by the tester throughout scan."
 
 # Power from the workload run by default; the MBIST run is judged too, and the own IR script
-# takes the heavier of the two
+# takes the heavier of the two. Each run prints its window: the workload from the end of table
+# loading to its last field, the MBIST run from the start of March C- to the status poll that
+# sees DONE.
 [power]
 workload = "$power_workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1113,6 +1113,7 @@ module tcon_tb;
     coef_style = 0;
     pictures = '{201, 202, 203};
     bring_up();
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
     for (int i = 0; i < 4; i++) begin
       wait_fields(3);
       report_progress("workload");
@@ -1133,6 +1134,7 @@ module tcon_tb;
     check_status("workload");
     reg_expect("SOLVE_CYCLES read again before the next solve ends", REG_SOLVE_CYCLES, value);
     wait_fields(2);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
     check_flags("workload");
   endtask
 
@@ -1656,6 +1658,7 @@ module tcon_tb;
     solver_held = 1;
     tap_dr(2, 64'h1, out);
     t_start = $realtime - TCK_UPDATE_NS;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
     sched.reset_all();
     led_checks_pending++;
     fork
@@ -1687,6 +1690,7 @@ module tcon_tb;
       if (pnl_de !== 1'b0) fail("pnl_de high during MBIST");
     end while (!out[0] && polls < 100);
     $display("mbist: status %07h after %0d polls (t=%0t)", out[26:0], polls, $realtime);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
     if (!out[0]) fail("MBIST never set DONE");
     if (out[1]) fail("MBIST RUNNING with DONE");
     if (out[26] || out[12:2] != 0) fail($sformatf("MBIST fails %03h, first at macro %0d address %0d",
