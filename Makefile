@@ -39,7 +39,7 @@ views: gds
 # Whole sign-off from a clean build: the command, the MBIST power run, then the own checks
 signoff: views
 	signoff run signoff/tcon.toml -j $(THREADS)
-	signoff run signoff/tcon.toml -D power_workload=test=mbist --only power,ir --out $(BUILD)/signoff/tcon.mbist -j $(THREADS)
+	signoff run signoff/tcon.toml -D power_workload=test=mbist -D power_mode=mbist --only power,ir --out $(BUILD)/signoff/tcon.mbist -j $(THREADS)
 	scripts/own_checks.sh
 
 own-checks:

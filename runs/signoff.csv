@@ -11,7 +11,7 @@ tcon,hold_slack_ns,0.124228
 tcon,max_delays_ns,114.332
 tcon,multicycles,11
 tcon,period_ns,8.333
-tcon,power_mw,37.182
+tcon,power_mw,42.5998
 tcon,setup_slack_ns,0.847725
 tcon,solve_rate,0.0595703
 tcon,synth_cells,41760

@@ -5,6 +5,7 @@ design = "design.json"
 # The run whose activity gives power: the workload, or test=mbist for the MBIST power run
 [vars]
 power_workload = "test=workload"
+power_mode = "func"
 
 # Synthesis netlist, and the routed layout from the flow's results
 [files]
@@ -214,5 +215,6 @@ reason = "test_mode is tied low on the board and held high by the tester through
 # sees DONE.
 [power]
 workload = "$power_workload"
+mode = "$power_mode"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"

@@ -37,7 +37,7 @@ clock lead (4 of 11 macros below the planned 0.5 ns) are listed as the project's
 | Outline | never grows | die 2484 x 2484 um, core 1764 um | flow/floorplan.tcl |
 | Solver rate (goal solve_rate) | <= 0.0625 | 0.0596 (7,229 cycles a solve, N = 4) | testbench workload |
 | Planned size (cells) | 32,000 planned, 64,000 at most | 41,760 (39,334 logic cells) | synthesis |
-| Static IR drop at 1.25 times power | 2% | 0.45% (1.25 x 0.357% at 74.7 mW in the MBIST window, the heavier run) | sign-off ir check of the MBIST power run; the IR script fails, since that run was timed in mode func and the script requires mode mbist (open) |
+| Static IR drop at 1.25 times power | 2% | 0.446% on VDD (0.357% at 74.7 mW in the MBIST window, the heavier run) | sign-off ir check of the MBIST power run in mode mbist, and the IR script |
 | Scan chains | 8, lengths within 2% | 708 to 711 (0.42%), 5,679 flops, 20 lockup latches | chain report and scan shift simulation |
 | Hold buffers | < 8% of standard-cell area | 0.82% | hold-buffer check, run 11 |
 | MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass; each macro's stuck cell is reported | MBIST simulation, run 11 |
@@ -49,9 +49,8 @@ clock lead (4 of 11 macros below the planned 0.5 ns) are listed as the project's
 
 
 Power at the typical corner: 74.7 mW in the MBIST window (March C- on all 11 macros,
-37.1 mW of it in the macros) against 37.2 mW for the workload averaged over its whole run, so
-MBIST is the heavier workload for the IR figure. The workload's own windowed figure was being
-measured when these figures were written and is not in the table.
+37.1 mW of it in the macros) against 42.6 mW for the workload in its window of active video,
+so MBIST is the heavier workload for the IR figure.
 
 Other open items and limits of what was run:
 
