@@ -2,6 +2,9 @@
 
 export OPENROAD_EXE = /usr/local/bin/laypnr
 
+# ECO stage on the routed database, with the tool's own repair of routed timing
+LAYOUT_ECO_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/eco.tcl
+
 # Own layout checks on the routed database, run in the layout tool
 LAYOUT_CHECK_THREADS ?= 4
 
