@@ -123,6 +123,8 @@ foreach line $lines {
 }
 close $out
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The copy keeps its source's date, so it is dated now, ahead of the database, for make
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file mtime $::env(RESULTS_DIR)/6_1_fill.sdc [clock seconds]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 exit 0
