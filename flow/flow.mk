@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-netlist floorplan place cts route final gds place-report check-floorplan \
+.PHONY: layout-netlist floorplan place cts route eco final gds place-report check-floorplan \
   clean-floorplan clean-place clean-cts clean-route clean-final
 
 # Take the netlist and constraints into the flow
@@ -48,7 +48,23 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
+# ECO stage on the routed database (5_route.odb to 6_1_fill.odb, the finish stage's input): it
+# repairs the setup, hold and limit misses left on extracted parasitics, with margins for the
+# sign-off's own extraction, whose corners move wire RC by about 11% either way
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.03
+ECO_ROUNDS ?= 3
+eco: route
+	$(MAKE) -f $(FLOW_MK) $(LAYOUT_RESULTS)/6_1_fill.odb
+
+$(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ECO_TCL) $(PROJECT_DIR)/flow/constraints.tcl
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco \
+	  TCON_CONSTRAINTS_TCL=$(PROJECT_DIR)/flow/constraints.tcl TCON_ECO_REPORT=$(LAYOUT_WORK)/eco.rpt \
+	  TCON_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TCON_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  TCON_ECO_ROUNDS=$(ECO_ROUNDS)
+	test -s $@ -a -s $(LAYOUT_WORK)/eco.rpt
+
+final: eco
 	$(ORFS) finish
 
 # Add the seal ring and metal fill to the merged GDS
@@ -105,6 +121,7 @@ clean-floorplan clean-place clean-cts clean-route: clean-%:
 
 clean-final:
 	$(ORFS) clean_finish
+	rm -f $(LAYOUT_RESULTS)/6_1_fill.odb $(LAYOUT_RESULTS)/6_1_fill.sdc $(LAYOUT_WORK)/eco.rpt
 
 # Gate the placed design for continuous integration: constraints that match nothing,
 # unconstrained endpoints, illegal macros and unconnected supplies
