@@ -49,9 +49,10 @@ route: cts
 	$(ORFS) route
 
 # ECO stage on the routed database (5_route.odb to 6_1_fill.odb, the finish stage's input): it
-# repairs the setup, hold and limit misses left on extracted parasitics, with margins for the
-# sign-off's own extraction, whose corners move wire RC by about 11% either way
-ECO_SETUP_MARGIN ?= 0.05
+# repairs the setup, hold and limit misses left on extracted parasitics. Its margins cover the gap to
+# the sign-off's own extraction corners, measured on run 11 and on a forced ECO of its database
+# (setup 0.10 ns better here, hold 0.02 ns better at most).
+ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.03
 ECO_ROUNDS ?= 3
 eco: route

@@ -118,7 +118,16 @@ beside this table.
      - 0 over real capacity
      - 0 (router and DRC deck)
      - 757,367
+   * - 13
+     - ECO stage on run 11's routed database: nothing to repair; forced copy (eco_demo) to sign-off slack
+     - +0.848 (sign-off); forced copy +0.846
+     - 0
+     - +0.124 (sign-off, fast); forced copy +0.179
+     - not run
+     - not run on the forced copy
+     - forced copy: 3,838 cells more
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
-"Run 11: video input hold guard" and "Run 12: whole sign-off on the run 11 chip".
+"Run 11: video input hold guard", "Run 12: whole sign-off on the run 11 chip" and "Run 13: ECO
+stage on the routed database".

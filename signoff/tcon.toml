@@ -6,12 +6,14 @@ design = "design.json"
 [vars]
 power_workload = "test=workload"
 power_mode = "func"
+# The layout's flow variant: base, or another one built from a copy of its routed database
+layout_variant = "base"
 
 # Synthesis netlist, and the routed layout from the flow's results
 [files]
 synth = "build/tcon/synth/tcon_chip.v"
-def = "build/tcon/results/ihp-sg13g2/tcon/base/6_final.def"
-gds = "build/tcon/results/ihp-sg13g2/tcon/base/6_final.gds"
+def = "build/tcon/results/ihp-sg13g2/tcon/$layout_variant/6_final.def"
+gds = "build/tcon/results/ihp-sg13g2/tcon/$layout_variant/6_final.gds"
 
 # Cell views with the pad ring's, as the layout flow reads them
 [platform]
