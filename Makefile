@@ -36,11 +36,17 @@ gds: synth
 views: gds
 	$(MAKE) -f flow/flow.mk views NUM_CORES=$(THREADS)
 
-# Whole sign-off from a clean build: the command, the MBIST power run, then the own checks
+# Whole sign-off from a clean build
+# The whole run takes power from MBIST, the heavier workload, and a second run takes the
+# functional workload's power for comparison. Every step runs, and the target fails after the
+# last one if any failed.
 signoff: views
-	signoff run signoff/tcon.toml -j $(THREADS)
-	signoff run signoff/tcon.toml -D power_workload=test=mbist -D power_mode=mbist --only power,ir --out $(BUILD)/signoff/tcon.mbist -j $(THREADS)
-	scripts/own_checks.sh
+	status=0; \
+	signoff run signoff/tcon.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tcon.toml -D power_workload=test=workload -D power_mode=func \
+	  --only power,ir --out $(BUILD)/signoff/tcon.workload -j $(THREADS) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 own-checks:
 	scripts/own_checks.sh

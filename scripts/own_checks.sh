@@ -54,8 +54,9 @@ clock_slew_unlimited() {
 }
 check clock-slew-limit clock_slew_unlimited ${CLOCK_SLEW_SDC_DIR:-constraints}
 
-# Static drop at 1.25 times the heavier workload
-check ir-drop python3 scripts/ir_figure.py "$report" ${IR_FIGURE_OPTIONS:---mbist-report build/signoff/tcon.mbist/report.json}
+# Static drop at 1.25 times the heavier workload, from the whole run (MBIST) and the workload run
+workload_report=${WORKLOAD_REPORT:-build/signoff/tcon.workload/report.json}
+check ir-drop python3 scripts/ir_figure.py "$workload_report" --mbist-report "$report"
 
 echo "own: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

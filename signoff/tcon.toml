@@ -2,10 +2,12 @@
 include = "signoff/tcon.limits.toml"
 design = "design.json"
 
-# The run whose activity gives power: the workload, or test=mbist for the MBIST power run
+# The run whose activity gives power: MBIST on all 11 macros, the heavier of the two (74.7 mW in
+# its window against 42.6 mW for the functional workload in its window of active video), or
+# test=workload in mode func for the comparison run
 [vars]
-power_workload = "test=workload"
-power_mode = "func"
+power_workload = "test=mbist"
+power_mode = "mbist"
 # The layout's flow variant: base, or another one built from a copy of its routed database
 layout_variant = "base"
 
