@@ -6,7 +6,7 @@ THREADS ?= 8
 
 export BUILD THREADS
 
-.PHONY: all test bench early place cts route final gds views signoff own-checks ci clean
+.PHONY: all test bench early place cts route final gds views signoff own-checks own-cases ci clean
 
 all: gds
 
@@ -46,10 +46,15 @@ signoff: views
 	signoff run signoff/tcon.toml -D power_workload=test=workload -D power_mode=func \
 	  --only power,ir --out $(BUILD)/signoff/tcon.workload -j $(THREADS) || status=1; \
 	scripts/own_checks.sh || status=1; \
+	scripts/check_cases.sh || status=1; \
 	exit $$status
 
 own-checks:
 	scripts/own_checks.sh
+
+# Each own check on a bad input, which it must fail
+own-cases:
+	scripts/check_cases.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -32,7 +32,9 @@ def main():
     routed = 0
     for net in nets:
         name = net.split()[1] if net.strip().startswith("-") else "?"
-        used = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", net)
+        # Every wiring status counts: ROUTED, FIXED and COVER segments, NEW ones after them, and shields
+        used = re.findall(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)", net)
+        used += re.findall(r"SHIELD\s+\S+\s+(\S+)", net)
         if used:
             routed += 1
         for layer in used:

@@ -40,19 +40,8 @@ check sram-clocks make -f tools/layout.mk check-clock-macros
 check route-layers python3 scripts/check_route_layers.py "$results/6_final.def"
 check tm2-spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py "$results/6_final.gds"
 
-# Clock-tree slew is held by the constraints only where they limit clock-path slew; none of them
-# does, so this check stands only as the test that none does (the sign-off's clocks check holds the
-# clock-pin slew at the typical corner)
-clock_slew_unlimited() {
-  local folder=${1:-constraints}
-  ls "$folder"/*.sdc > /dev/null || return 1
-  if grep -n -E 'set_max_transition[^#]*-clock_path' "$folder"/*.sdc; then
-    echo "the constraints limit clock-path slew, and no clock-tree slew check is written"
-    return 1
-  fi
-  echo "no clock-path slew limit in $folder/*.sdc: the clock-tree slew check does not apply"
-}
-check clock-slew-limit clock_slew_unlimited ${CLOCK_SLEW_SDC_DIR:-constraints}
+# Clock-tree slew, which applies only where the constraints limit clock-path slew
+check clock-slew-limit scripts/check_clock_slew_limit.sh ${CLOCK_SLEW_SDC_DIR:-constraints}
 
 # Static drop at 1.25 times the heavier workload, from the whole run (MBIST) and the workload run
 workload_report=${WORKLOAD_REPORT:-build/signoff/tcon.workload/report.json}
