@@ -60,12 +60,12 @@ proc load_count { net } {
 }
 
 # Hang each SRAM clock gate on the register tree, one level above its earliest capture flop's
-# leaf and higher until the macro is clocked about 0.5 ns ahead of its read data flops
+# leaf and higher until the macro is clocked ahead of its read data flops by lead_target
 # The macro's clock-to-output is most of the read path, so an early macro clock is read margin,
-# and it covers most of the hold at the macro inputs. Nets that already drive eight pins are
-# passed over, to keep the kit's fanout limit.
-set lead_target 0.5
-set lead_accept 0.4
+# and it covers most of the hold at the macro inputs. The leads moved by up to 0.25 ns between
+# this estimate and the routed chip, so the estimate aims at 0.6 ns for the planned 0.5 ns.
+# Nets that already drive eight pins are passed over, to keep the kit's fanout limit.
+set lead_target 0.6
 set block [ord::get_db_block]
 foreach macro [$block getInsts] {
   if { [[$macro getMaster] getType] != "BLOCK" } {
@@ -103,7 +103,7 @@ foreach macro [$block getInsts] {
       estimate_parasitics -placement
       set flop_arrival [pin_arrival $earliest CLK]
       set lead [expr { $flop_arrival - [pin_arrival $macro A_CLK] }]
-      if { $lead >= $lead_accept } {
+      if { $lead >= $lead_target } {
         break
       }
     }
