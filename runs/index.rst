@@ -126,8 +126,30 @@ beside this table.
      - not run
      - not run on the forced copy
      - forced copy: 3,838 cells more
+   * - 14
+     - make signoff from a clean checkout (commit 4647941)
+     - see its record
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 15
+     - final from run 11's placed database (variant lead); slack, electrical, clocks
+     - +0.797 (sign-off)
+     - 0
+     - +0.114 (sign-off, fast)
+     - not read
+     - not run
+     - 757,452
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
 "Run 11: video input hold guard", "Run 12: whole sign-off on the run 11 chip" and "Run 13: ECO
-stage on the routed database".
+stage on the routed database", "Run 14: make signoff from a clean checkout" and "Run 15: SRAM
+clock lead at the tree".
+
+``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
+later runs to it within 2%. Its power, slack and bench figures were last written on the run 15
+layout (power from the MBIST run, ``--only power,slack,electrical,clocks`` and ``--only bench``),
+the others by the whole run of run 12.
