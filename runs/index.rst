@@ -127,13 +127,13 @@ beside this table.
      - not run on the forced copy
      - forced copy: 3,838 cells more
    * - 14
-     - make signoff from a clean checkout (commit 4647941)
-     - see its record
-     - 
-     - 
-     - 
-     - 
-     - 
+     - make signoff from a clean checkout (commit 4647941), run 11's layout: SIGNOFF FAIL on the record only
+     - +0.848 (sign-off)
+     - 0
+     - +0.124 (sign-off, fast)
+     - 0 over real capacity
+     - 0
+     - 757,367
    * - 15
      - final from run 11's placed database (variant lead); slack, electrical, clocks
      - +0.797 (sign-off)
