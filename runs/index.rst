@@ -142,12 +142,20 @@ beside this table.
      - not read
      - not run
      - 757,452
+   * - 16
+     - make signoff from a clean checkout (commit abd3229): SIGNOFF OPEN, top layer only
+     - +0.797 (sign-off)
+     - 0
+     - +0.114 (sign-off, fast)
+     - 0 over real capacity (24 tracks on 19 edges over the adjusted one)
+     - 0 (router and DRC deck)
+     - 757,452
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
 "Run 11: video input hold guard", "Run 12: whole sign-off on the run 11 chip" and "Run 13: ECO
-stage on the routed database", "Run 14: make signoff from a clean checkout" and "Run 15: SRAM
-clock lead at the tree".
+stage on the routed database", "Run 14: make signoff from a clean checkout", "Run 15: SRAM
+clock lead at the tree" and "Run 16: make signoff from a clean checkout, final layout".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its power, slack and bench figures were last written on the run 15
