@@ -93,8 +93,8 @@ The test command is
 which runs the chip testbench on the RTL, the sign-off command's lock, design, bench and
 mutant checks, synthesis, the layout flow through placement, the placed-design gate, the
 floorplan check, the equivalence of the placed netlist with the RTL and the early constraint
-checks in every mode. It passed from a fresh clone with an empty HOME at commit a04c95b
-(9 of 9 steps, 17 minutes on 4 cores). `make test` runs the testbench alone (12 runs, about
+checks in every mode. It passed from a fresh clone with an empty HOME at commit c7669fc
+(9 of 9 steps, 12 minutes on 8 cores). `make test` runs the testbench alone (12 runs, about
 30 s). `make gds` builds the chip from a clean checkout to the GDS in about 20 minutes on
 8 cores, most of it in the metal fill, and `make views` writes the hand-off views (GDS, LEF,
 Liberty at slow and fast, netlist, SPEF, SDC). `make signoff` rebuilds everything, runs the
