@@ -4,7 +4,10 @@ Design review
 
 The plan was read against the customer's requirements, with its budgets, pin counts, floorplan
 sizes and hazards recomputed by arithmetic, first in full (DR-1 to DR-33) and then once more
-after the fixes (R2-1 to R2-4). Each row gives the failing case, its severity, the fix now in the
+after the fixes (R2-1 to R2-4). The solver's change from four MAC lanes to two, with its
+13-cycle zone schedule and the longer least field period, was read the same way before its RTL
+was written (R4-1 to R4-7), from the requirements and the changed sections of the
+specification only. Each row gives the failing case, its severity, the fix now in the
 specification and the testbench run (by its ``+test=`` name) or flow check that covers it, and
 *open* marks a case that nothing covers yet.
 
@@ -218,9 +221,55 @@ specification and the testbench run (by its ``+test=`` name) or flow check that 
      - Cell count 39,334 at the first synthesis with N = 4, against the planned 32,000;
        N = 2 would come nearer
      - low
-     - None yet: N = 2 needs a new solver schedule (13 cycles a zone) and a longer least
-       field period; open
-     - open
+     - N = 2 built with a 13-cycle schedule and a least field period of 18,432 cycles, and
+       counted with the same synthesis settings (see Solver in the specification)
+     - synthesis cell count, +test=workload (FIGURE mac_lanes, solve_cycles)
+   * - R4-1
+     - A host coefficient access holds the solver while its reads are in flight: a read issued
+       in phase 9 returns while phase 10 is held, and without a buffer the coefficient register
+       would take the host's word as r(m); the same holds for iterate RAM 0's window reads
+     - high
+     - Each read RAM has a two-word skid that takes the data at its fixed cycle and keeps it for
+       the held pipeline, as the RTL had since N = 4; the specification now says so
+     - solver unit testbench, host accesses during a solve (128 zones match)
+   * - R4-2
+     - Window position 10 comes from the update register, whose value at zone columns 0 and 1
+       belongs to the previous zone row
+     - medium
+     - Position 10 is masked to 0 in the first two zone columns, as the RTL does; the schedule
+       now states it
+     - solver unit testbench, all coefficient sets; +test=solver
+   * - R4-3
+     - The sweep-1 rule named the current zone's row, which would drop x(2) for zone 16 and the
+       reads of zone 0 of sweep 2 issued at zone 127 of sweep 1
+     - medium
+     - The rule now names the zone whose window the read fills, as the RTL decodes it
+     - solver unit testbench (every zone against the model in every run)
+   * - R4-4
+     - The field queue was said to take the phase-5 write in sweep 8, which is x(m-1), so it
+       would take x(127) of sweep 7 and miss x(127) of sweep 8; the drain slot was not stated
+     - medium
+     - The queue takes x(m-1) when zone m-1 is in sweep 8; zone 1024 is a drain slot to phase 5,
+       and the phase-5 write of zone 0 is skipped
+     - solver unit testbench (128 field words of each colour)
+   * - R4-5
+     - The least field period was said to leave 1,024 cycles of waits, which is 1,024 less the
+       fill, and left out host accesses
+     - low
+     - 1,013 cycles of waits, with host accesses named and the measured worst cases given
+     - +test=fields (EARLY_VSYNC at the least period), solver unit testbench
+   * - R4-6
+     - The SOLVE_CYCLES goal was stated with no traffic condition; at the least line period of
+       85 cycles sweep 8 gets about 5 field-RAM cycles a line and the solve takes about 13,850
+     - low
+     - The goal is stated with every request granted, and short lines are named as lengthening
+       the solve
+     - +test=workload at full-width lines (FIGURE solve_cycles)
+   * - R4-7
+     - The choice of N = 2 cited no cell count, and the overview still gave the N = 4 count
+     - low
+     - The N = 2 count and the overview are given from the synthesis at the new freeze
+     - synthesis cell count
 
 Cases worked through without a fault include the memory capacities (stats 416 of 512 words,
 coefficients 896 of 1,024, field 384 of 512), the iterate RAM bandwidth, a solve against a

@@ -549,7 +549,7 @@ registers to their reset values. The pixel-path and solver resets leave the regi
    * - FLAGS.SHORT_FIELD, LONG_FIELD
      - A field had fewer or more than 8 ZONE_H lines before the next accepted VSYNC
    * - FLAGS.EARLY_VSYNC
-     - A VSYNC was ignored because it came less than 12,288 ``clk`` cycles after the last
+     - A VSYNC was ignored because it came less than 18,432 ``clk`` cycles after the last
        accepted one
    * - FLAGS.VIDEO_TIMEOUT
      - No VSYNC was accepted for VSYNC_TIMEOUT x 1024 ``clk`` cycles, and the LEDs were blanked

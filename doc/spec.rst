@@ -55,7 +55,7 @@ at the start of that colour's field.
      - clk
      - stats0, stats1
    * - ``solver``
-     - Zone targets and eight Gauss-Seidel sweeps a colour on N = 4 MAC lanes
+     - Zone targets and eight Gauss-Seidel sweeps a colour on N = 2 MAC lanes
      - clk
      - coef0, coef1, iter0, iter1, field (write)
    * - ``backlight``
@@ -363,14 +363,16 @@ dropped and sets the sticky flag OVERRUN, and that colour keeps its previous sol
 with fewer than 8 ZONE_H lines leaves its region invalid, so that colour is not solved in the
 next field and keeps its previous solution too.
 
-**Least field period.** A VSYNC less than MIN_FIELD_CYCLES = 12,288 ``clk`` cycles after the
+**Least field period.** A VSYNC less than MIN_FIELD_CYCLES = 18,432 ``clk`` cycles after the
 previous accepted one is ignored and sets EARLY_VSYNC. The pixels after it continue the current
 field, beyond the grid if the field runs long. The solve of colour c-1 and the LED transfer of
 colour c start at the same VSYNC, and each must end before the next one. The solve must end
 because a request while it runs is an overrun, and the transfer because the next field starts a
-new one. A transfer takes 4,096 cycles. A solve takes 7,178 cycles when it never waits, and up
-to 7,777 cycles were measured with few grants on the stats and field RAMs (see Solver). Even one
-after the other the worst of these take 11,873 cycles, 415 less than the least period. At
+new one. A transfer takes 4,096 cycles and a solve 13,323 cycles when it never waits (see
+Solver). The period is the sum of the two rounded up to a multiple of 1,024, which leaves 1,013
+cycles for the solve's waits on the stats and field RAMs and for host coefficient accesses, even
+if the solve started only after the transfer. The solver unit testbench measured up to 14,098
+cycles with a host coefficient access every few cycles, and up to 13,526 with sparse grants. At
 180 fields/s a field lasts 666,667 cycles, so the limit matters only for the reduced frames of
 the testbench.
 
@@ -573,32 +575,42 @@ not yet been updated in this solve enters as 0, so only zones j < z contribute, 
 read before it is written. The reference model does the same. After sweep 8 the 128 values are
 the LED intensities of that colour, stored at field RAM address c*128 + z.
 
-The number of lanes N is 4. The first synthesis of the whole chip gave 39,334 logic cells
-(41,922 with buffers, ties, pads and macros) against a planned 32,000, so the planned size is
-corrected to that count. N = 2 would come nearer the planned size, but it needs a solver
-schedule of 13 cycles a zone and a least field period above 17,500 cycles, and is not built.
+The number of lanes N is 2. The requirements let N lie anywhere from 2 to 8 after trial
+synthesis and ask for the value whose first synthesis comes nearest the planned size. The zone
+loop below closes only for N of 2 to 4 (see the end of this section), and N = 3 would need 9
+coefficient words a zone, 1,152 against the 1,024 of the coefficient RAMs. The first synthesis
+of the whole chip gave 39,334 logic cells with N = 4, against a planned 32,000. N = 2, with
+the same synthesis settings, is counted in Memories and size.
 
-With N = 4 MAC lanes the solver reads one coefficient word (four slots) a cycle and updates a
-zone every ceil(25/N) = 7 cycles, 8 x 128 x 7 = 7,168 cycles a colour. Each lane forms its
-16 x 16 product as two 16 x 8 partial products, because a single 16 x 16 multiplier took 8.4 ns
-at the slow corner.
+With N = 2 MAC lanes the solver multiplies two coefficient slots a cycle and updates a zone
+every ceil(25/N) = 13 cycles, 8 x 128 x 13 = 13,312 cycles a colour. It reads the same seven
+coefficient words a zone as before, in phases 1, 3, 5, 7, 9, 10 and 12, and holds each word in
+the coefficient register for the two cycles in which its low slots (0 and 1) and then its high
+slots (2 and 3) go to the lanes. Each lane forms its 16 x 16 product as two 16 x 8 partial
+products, because a single 16 x 16 multiplier took 8.4 ns at the slow corner.
 
 The iterate RAMs hold x(z) in ``u_iter_ram0`` and t(z) in ``u_iter_ram1``, both at address z. The
 target copy is the solver's only access to the stats RAM. It reads the 128 statistics words with
 up to four reads in flight and writes a target into ``u_iter_ram1`` in every cycle without a
-target read, so it runs well ahead of sweep 1. In sweep 1 the window reads of zone rows at or
-below the current one are not issued, and those neighbours enter as 0. The field-RAM writes
-overlap the eighth sweep through a queue of four entries. At a change of zone row the window
-costs no cycle, because the read slots of zone columns 14 and 15 fetch columns 0 and 1 of the
-next row.
+target read, so it runs well ahead of sweep 1. A window read fills the window of a later zone j
+(m + 1, m + 2, or column 0 or 1 of the next zone row). In sweep 1 the reads of rows at or below
+zone j's own row are not issued when zone j is itself in sweep 1, and those neighbours enter as 0.
+Neighbours outside the grid enter as 0 too, and so does window position 10 in the first two
+zone columns. The field-RAM writes overlap the eighth sweep through a queue of four entries. At
+a change of zone row the window costs no cycle, because the read slots of zone columns 14 and 15
+fetch columns 0 and 1 of the next row.
 
 The pipeline holds for a cycle when a host coefficient access takes the RAM (one cycle an
 access), in sweep 1 when the zone's target has not been copied yet, and in sweep 8 when the
-field-write queue is full. SOLVE_CYCLES counts from the cycle of the first granted stats read to
-the cycle of the last granted field-RAM write, both included, and saturates at 65,535. Its goal
-is at most 8 x 128 x 7 + 64 = 7,232 cycles. The unit testbench measured 7,178 cycles with every
-request granted, 7,180 to 7,290 with random grants, and 7,648 to 7,777 with sparse grants (15%
-of the stats reads and 10% of the field writes granted). Only the last exceed the goal.
+field-write queue is full. A macro's read data reaches its output two cycles after the read
+whether the pipeline holds or not, so each read RAM has a skid register of two words that keeps
+the data until the held pipeline takes it. SOLVE_CYCLES counts from the cycle of the first
+granted stats read to the cycle of the last granted field-RAM write, both included, and
+saturates at 65,535. Its goal is at most 8 x 128 x 13 + 64 = 13,376 cycles, with every request
+granted. The unit testbench measured 13,323 cycles with every request granted, 13,323 to 13,386 with random grants, and
+13,375 to 13,526 with sparse grants (15% of the stats reads and 10% of the field writes
+granted). Lines shorter than about 90 cycles leave the field writes too few field-RAM cycles
+(see Backlight) and also lengthen the solve.
 
 Zone z + 1 needs x(z) in its last product. The term of window position 11 is therefore
 multiplied apart from the others, and the difference is formed as::
@@ -606,13 +618,15 @@ multiplied apart from the others, and the difference is formed as::
    D = (t * 2^16 + 65535 - P_rest - q) >>> 16
 
 where P_rest is the sum of the other 23 products and q the position-11 product. This equals
-t - ((P_rest + q) >> 16) exactly. The schedule below repeats every 7 cycles. It shows the
-phases 0 to 6 of zone m, and in phase k word k of zone m is in the coefficient register and goes
-to the multipliers.
+t - ((P_rest + q) >> 16) exactly. The schedule below repeats every 13 cycles. It shows the
+phases 0 to 12 of zone m. In phase k, for k from 0 to 11, slots 2k and 2k + 1 of zone m are at
+the multipliers, which are word k/2 (rounded down) of the zone, its low slots in even phases and
+its high slots in odd ones. Slot 23, the position-11 coupling, enters the lanes as 0. In phase
+12 word 6 is in the coefficient register and the lanes multiply 0.
 
 .. list-table:: Solver loop schedule
    :header-rows: 1
-   :widths: 6 11 16 13 22 16 16
+   :widths: 6 12 13 16 21 16 16
 
    * - Phase
      - Coefficient read
@@ -620,65 +634,97 @@ to the multipliers.
      - Accumulator
      - Update
      - Iterate RAM 0
-     - Target, window
+     - Window and target
    * - 0
-     - m word 3
-     - word 0
+     -
+     - slots 0, 1
      - holds P_rest(m-1)
-     - D(m-1) from t, P_rest and q
+     -
      - read row +0 of the new column for m+1
-     - load operands of word 1
+     - load slots 2, 3
    * - 1
-     - m word 4
-     - word 1
-     - starts with word 0
-     - D times r, byte partial products
+     - m word 2
+     - slots 2, 3
+     - starts with slots 0, 1
+     - D(m-1) from t, P_rest and q
      - read row +1 for m+1
-     - load word 2 (position 10 from the update register)
+     - load slots 4, 5
    * - 2
-     - m word 5
-     - word 2
-     - adds word 1
-     - Q = sum of the partial products
+     -
+     - slots 4, 5
+     - adds slots 2, 3
+     - D times r, byte partial products
      - read row +2 for m+1
-     - load word 3
+     - load slots 6, 7
    * - 3
-     - m word 6
-     - word 3
-     - adds word 2
+     - m word 3
+     - slots 6, 7
+     - adds
+     - Q = sum of the partial products
+     -
+     - load slots 8, 9; issue the read of t(m)
+   * - 4
+     -
+     - slots 8, 9
+     - adds
      - x(m-1) = clamp(Q >>> 12) into the update register
      -
-     - issue the read of t(m)
-   * - 4
-     - m+1 word 0
-     - word 4
-     - adds word 3
-     - x(m-1) valid
-     - write x(m-1), also into the field queue in sweep 8
-     - load word 5 with the position-11 slot at 0
+     - load slots 10, 11 (position 10 from the update register, still x(m-2), 0 at zone
+       columns 0 and 1)
    * - 5
-     - m+1 word 1
-     - word 5, keep a11(m) (0 at zone column 0)
-     - adds word 4
+     - m word 4
+     - slots 10, 11
+     - adds
+     - x(m-1) valid
+     - write x(m-1), also into the field queue when zone m-1 is in sweep 8
+     - load slots 12, 13; t(m) arrives
+   * - 6 to 9
+     - m word 5 (7), m word 6 (9)
+     - slots 12 to 19
+     - adds
+     -
+     -
+     - load slots 14 to 21
+   * - 10
+     - m+1 word 0
+     - slots 20, 21
+     - adds
      -
      - read row -2 for m+2
-     - t(m) arrives, window shifts (or reloads at a row start)
-   * - 6
-     - m+1 word 2
-     - word 6, keep r(m)
-     - adds word 5, P_rest(m) complete
-     - q(m) = a11(m) x(m-1), byte partial products
+     - load slots 22, 23 with the position-11 slot at 0
+   * - 11
+     -
+     - slots 22, 23 (23 at 0); keep a11(m) (0 at zone column 0)
+     - adds
+     -
      - read row -1 for m+2
-     - load word 0 of m+1
+     - window shifts (or reloads at a row start)
+   * - 12
+     - m+1 word 1
+     - none; keep r(m)
+     - adds slots 22, 23, P_rest(m) complete
+     - q(m) = a11(m) x(m-1), byte partial products
+     -
+     - load slots 0, 1 of m+1
 
-x(m-1) enters the update register at phase 4 of zone m, and q(m), the product with that fresh
-value, is formed last at phase 6. Phase 0 of zone m+1 adds it as the last partial sum, and the
-difference, the reciprocal multiply, the sum of its partial products and the clamp take phases 0
-to 3, so x(m) is in the update register at phase 4 of zone m+1. The update takes 4 cycles from
-the last partial sum back into the window, one less than the 5 that the loop allows, and the
-loop closes in 7 cycles. That equals ceil(25/4), and N from 5 to 8 (5 or 4 cycles a zone) cannot
-close it. N = 3 would need 9 words a zone, 1,152 against the 1,024 of the coefficient RAMs, so
-N = 4 is used.
+The coefficient register takes a word at the end of phases 12, 1, 3, 5, 7, 9 and 11 and holds
+it otherwise, since each read returns three cycles before its word is first multiplied. The
+coefficient RAM is idle in six cycles of every thirteen. A host access still holds the solver
+for a cycle, as with every other N, so that the host path keeps its timing.
+
+x(m-1) enters the update register at the end of phase 4 of zone m, so that in phase 4 the
+register still holds x(m-2) for window position 10. q(m), the product with x(m-1), is formed
+last, at phase 12. Phase 1 of zone m+1 adds it as the last partial sum, and the difference, the
+reciprocal multiply, the sum of its partial products and the clamp take phases 1 to 4, so x(m) is
+in the update register at the end of phase 4 of zone m+1. The update takes 4 cycles from the
+last partial sum back into the window, one less than the bound of 5, and the loop, with q's
+multiply and accumulate, needs 7 of the 13 cycles. Phase 0 is left idle so that the accumulator
+keeps P_rest(m-1) until the difference is formed.
+
+A solve starts in phase 10 of zone -1, which issues the first coefficient read, and ends after
+phase 5 of zone 1024, a drain slot that issues no reads and only writes x(1023) of sweep 8 (zone
+127). The write of phase 5 in zone 0 is skipped. The same loop needs 7 cycles at any N, so it
+closes at N = 2, 3 or 4 (13, 9 or 7 cycles a zone) and cannot close at N = 5 to 8 (5 or 4 cycles).
 
 
 LED link
@@ -1043,7 +1089,7 @@ counted in ``clk`` cycles after the FIFO.
      - 88 cycles
      - ``backlight``, column values of the first line
    * - Least field period
-     - 12,288 cycles
+     - 18,432 cycles
      - solve and LED transfer (see Field and frame timing)
 
 **Zone statistics.** ``zone_stats`` keeps the running sum and maximum of each zone column of the
