@@ -7,7 +7,7 @@ package tcon_model_pkg;
   localparam int COLS = 16;
   localparam int ROWS = 8;
   localparam int ZONES = 128;
-  localparam int MIN_FIELD_CYCLES = 12288;
+  localparam int MIN_FIELD_CYCLES = 18432;
 
   typedef bit [15:0] zone_vec_t [ZONES];
 

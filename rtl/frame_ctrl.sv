@@ -71,7 +71,7 @@ module frame_ctrl (
   output logic        video_timeout
 );
 
-  localparam logic [13:0] MIN_FIELD = 14'(tcon_pkg::MIN_FIELD_CYCLES);
+  localparam logic [14:0] MIN_FIELD = 15'(tcon_pkg::MIN_FIELD_CYCLES);
 
   logic        is_event;
   logic        is_pixel;
@@ -79,7 +79,7 @@ module frame_ctrl (
   logic        word_last;
   logic        started;
   logic        resync_pending;
-  logic [13:0] field_age;
+  logic [14:0] field_age;
   logic        field_age_ok;
   logic        accept;
   logic [1:0]  field;
@@ -126,7 +126,7 @@ module frame_ctrl (
     if (!pix_rst_n) begin
       field_age <= '0;
     end else if (accept) begin
-      field_age <= 14'd1;
+      field_age <= 15'd1;
     end else if (!field_age_ok) begin
       field_age <= field_age + 1'b1;
     end

@@ -62,10 +62,11 @@ module solver
   logic        running;
   logic [1:0]  colour;
 
-  // Zone counter: zone m (modulo 2048, 2047 before the first zone) and phase 0..6,
-  // in which word "phase" of zone m is multiplied. Zone 1024 only finishes zone 1023.
+  // Zone counter: zone m (modulo 2048, 2047 before the first zone) and phase 0..12,
+  // in which slots 2 phase and 2 phase + 1 of zone m are multiplied. Zone 1024 only
+  // finishes zone 1023.
   logic [10:0] zone;
-  logic [2:0]  phase;
+  logic [3:0]  phase;
   logic [10:0] zone_plus1;
   logic [10:0] zone_plus2;
 
@@ -85,6 +86,7 @@ module solver
   logic        coef_expect_1;
   logic        coef_expect_2;
   logic        coef_take;
+  logic        coef_load;
   logic [63:0] coef_dout0;
   logic [63:0] coef_dout1;
   logic [63:0] coef_data;
@@ -216,12 +218,12 @@ module solver
     end else if (start) begin
       running <= 1'b1;
       zone <= '1;
-      phase <= 3'd4;
+      phase <= 4'd10;
     end else if (advance) begin
-      if (zone == SOLVE_ZONES && phase == 3'd4) begin
+      if (zone == SOLVE_ZONES && phase == 4'd5) begin
         running <= 1'b0;
       end
-      if (phase == 3'd6) begin
+      if (phase == 4'd12) begin
         phase <= '0;
         zone <= zone_plus1;
       end else begin
@@ -230,10 +232,14 @@ module solver
     end
   end
 
-  // Read word (phase + 3) mod 7 of the zone multiplied three cycles later
+  // Read each word three cycles before its first multiply: words 2 to 6 of zone m in
+  // the odd phases 1 to 9, words 0 and 1 of zone m + 1 in phases 10 and 12
   always_comb begin
-    if (phase >= 3'd4) coef_issue = advance && !zone_plus1[10];
-    else coef_issue = advance && !zone[10];
+    case (phase)
+      4'd1, 4'd3, 4'd5, 4'd7, 4'd9: coef_issue = advance && !zone[10];
+      4'd10, 4'd12: coef_issue = advance && !zone_plus1[10];
+      default: coef_issue = 1'b0;
+    endcase
   end
 
   always_ff @(posedge solver_clk or negedge rst_n) begin
@@ -308,18 +314,20 @@ module solver
     .data (coef_data)
   );
 
-  // Register the word ahead of the multipliers
+  // Register the word ahead of the multipliers and hold it for its two slot pairs
+  assign coef_load = phase[0] || phase == 4'd12;
+
   always_ff @(posedge solver_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_word <= '0;
     end else if (start) begin
       coef_word <= '0;
-    end else if (advance) begin
+    end else if (advance && coef_load) begin
       coef_word <= coef_expect_2 ? coef_data : 64'd0;
     end
   end
 
-  // Fetch the new window column: rows -2 and -1 in phases 5 and 6 for zone m + 2,
+  // Fetch the new window column: rows -2 and -1 in phases 10 and 11 for zone m + 2,
   // rows 0 to 2 in phases 0 to 2 for zone m + 1. For zone columns 14 and 15 the
   // slots fetch columns 0 and 1 of the next zone row instead.
   always_comb begin
@@ -327,11 +335,11 @@ module solver
     column_row = 3'd0;
     column_zone = zone_plus1;
     case (phase)
-      3'd5: begin column_slot = 1'b1; column_row = 3'd0; column_zone = zone_plus2; end
-      3'd6: begin column_slot = 1'b1; column_row = 3'd1; column_zone = zone_plus2; end
-      3'd0: begin column_slot = 1'b1; column_row = 3'd2; end
-      3'd1: begin column_slot = 1'b1; column_row = 3'd3; end
-      3'd2: begin column_slot = 1'b1; column_row = 3'd4; end
+      4'd10: begin column_slot = 1'b1; column_row = 3'd0; column_zone = zone_plus2; end
+      4'd11: begin column_slot = 1'b1; column_row = 3'd1; column_zone = zone_plus2; end
+      4'd0: begin column_slot = 1'b1; column_row = 3'd2; end
+      4'd1: begin column_slot = 1'b1; column_row = 3'd3; end
+      4'd2: begin column_slot = 1'b1; column_row = 3'd4; end
       default: ;
     endcase
 
@@ -354,9 +362,9 @@ module solver
                   && !(column_first_sweep && column_row >= 3'd2);
   end
 
-  // Write the update of zone m - 1 in phase 4
+  // Write the update of zone m - 1 in phase 5
   assign zone_done = zone != 11'd0 && zone <= SOLVE_ZONES;
-  assign iter0_write = advance && phase == 3'd4 && zone_done;
+  assign iter0_write = advance && phase == 4'd5 && zone_done;
   assign iter0_men = iter0_write || (advance && column_read);
   assign iter0_addr = iter0_write ? {2'b00, zone[6:0] - 7'd1}
                                   : {2'b00, column_grid_row[2:0], column_col};
@@ -412,8 +420,8 @@ module solver
   );
 
   // Read the target of zone m in phase 3; in sweep 1 wait until it has been copied
-  assign target_read = advance && phase == 3'd3 && !zone[10];
-  assign target_stall = phase == 3'd3 && zone[10:7] == 4'd0 && {1'b0, zone[6:0]} >= targets_written;
+  assign target_read = advance && phase == 4'd3 && !zone[10];
+  assign target_stall = phase == 4'd3 && zone[10:7] == 4'd0 && {1'b0, zone[6:0]} >= targets_written;
 
   solver_target u_target (
     .clk        (solver_clk),
@@ -494,8 +502,8 @@ module solver
   );
 
   // Queue the updates of sweep 8 for the field RAM
-  assign field_push = advance && phase == 3'd4 && zone_done && zone > LAST_SWEEP_FIRST;
-  assign field_stall = phase == 3'd4 && zone_done && zone > LAST_SWEEP_FIRST && field_full;
+  assign field_push = advance && phase == 4'd5 && zone_done && zone > LAST_SWEEP_FIRST;
+  assign field_stall = phase == 4'd5 && zone_done && zone > LAST_SWEEP_FIRST && field_full;
   assign field_write = fb_req && fb_gnt;
 
   solver_fifo #(.WIDTH(16), .DEPTH(4)) u_field_queue (

@@ -5,12 +5,12 @@ module solver_mac (
   input  logic        rst_n,
   input  logic        advance,
   input  logic        clear,
-  input  logic [2:0]  phase,
+  input  logic [3:0]  phase,
   input  logic        row_first,
   input  logic        column_pair_first,
   input  logic        next_row_first,
 
-  // Coefficient word multiplied in this cycle (zero when none)
+  // Coefficient word of this cycle: low slots in even phases, high slots in odd ones
   input  logic [63:0] coef,
 
   // Window column word, zero for a neighbour outside the grid or not yet solved
@@ -36,10 +36,11 @@ module solver_mac (
   logic [15:0] next_column [5];
   logic [15:0] row_column0 [5];
   logic [15:0] row_column1 [5];
-  logic [15:0] operand [4];
-  logic [15:0] operand_next [4];
-  logic [23:0] product_low [4];
-  logic [23:0] product_high [4];
+  logic [31:0] coef_pair;
+  logic [15:0] operand [2];
+  logic [15:0] operand_next [2];
+  logic [23:0] product_low [2];
+  logic [23:0] product_high [2];
   logic [36:0] word_sum;
   logic [36:0] sum;
   logic [15:0] target;
@@ -101,7 +102,7 @@ module solver_mac (
           window[r][c] <= '0;
         end
       end
-    end else if (advance && phase == 3'd5) begin
+    end else if (advance && phase == 4'd11) begin
       for (int r = 0; r < 5; r++) begin
         if (next_row_first) begin
           window[r][0] <= '0;
@@ -121,16 +122,22 @@ module solver_mac (
     end
   end
 
-  // Select the window positions of the next word
+  // Select the window positions of the next slot pair
   always_comb begin
     operand_next = '{default: '0};
     case (phase)
-      3'd6: operand_next = '{window[0][0], window[0][1], window[0][2], window[0][3]};
-      3'd0: operand_next = '{window[0][4], window[1][0], window[1][1], window[1][2]};
-      3'd1: operand_next = '{window[1][3], window[1][4], second_left, window[2][3]};
-      3'd2: operand_next = '{window[2][4], window[3][0], window[3][1], window[3][2]};
-      3'd3: operand_next = '{window[3][3], window[3][4], window[4][0], window[4][1]};
-      3'd4: operand_next = '{window[4][2], window[4][3], window[4][4], 16'd0};
+      4'd12: operand_next = '{window[0][0], window[0][1]};
+      4'd0: operand_next = '{window[0][2], window[0][3]};
+      4'd1: operand_next = '{window[0][4], window[1][0]};
+      4'd2: operand_next = '{window[1][1], window[1][2]};
+      4'd3: operand_next = '{window[1][3], window[1][4]};
+      4'd4: operand_next = '{second_left, window[2][3]};
+      4'd5: operand_next = '{window[2][4], window[3][0]};
+      4'd6: operand_next = '{window[3][1], window[3][2]};
+      4'd7: operand_next = '{window[3][3], window[3][4]};
+      4'd8: operand_next = '{window[4][0], window[4][1]};
+      4'd9: operand_next = '{window[4][2], window[4][3]};
+      4'd10: operand_next = '{window[4][4], 16'd0};
       default: ;
     endcase
   end
@@ -145,23 +152,25 @@ module solver_mac (
     end
   end
 
-  // Multiply the four lanes, one operand byte at a time
+  // Multiply the two lanes, one operand byte at a time
+  assign coef_pair = phase[0] ? coef[63:32] : coef[31:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_low <= '{default: '0};
       product_high <= '{default: '0};
     end else if (advance) begin
-      for (int s = 0; s < 4; s++) begin
-        product_low[s] <= coef[16*s +: 16] * operand[s][7:0];
-        product_high[s] <= coef[16*s +: 16] * operand[s][15:8];
+      for (int s = 0; s < 2; s++) begin
+        product_low[s] <= coef_pair[16*s +: 16] * operand[s][7:0];
+        product_high[s] <= coef_pair[16*s +: 16] * operand[s][15:8];
       end
     end
   end
 
-  // Accumulate words 0 to 5 of the zone
+  // Accumulate slots 0 to 23 of the zone
   always_comb begin
     word_sum = '0;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 2; s++) begin
       word_sum = word_sum + 37'(product_low[s]) + (37'(product_high[s]) << 8);
     end
   end
@@ -171,8 +180,8 @@ module solver_mac (
       sum <= '0;
     end else if (advance) begin
       case (phase)
-        3'd0: ;
-        3'd1: sum <= word_sum;
+        4'd0: ;
+        4'd1: sum <= word_sum;
         default: sum <= sum + word_sum;
       endcase
     end
@@ -185,8 +194,8 @@ module solver_mac (
       recip <= '0;
       target <= '0;
     end else if (advance) begin
-      if (phase == 3'd5) left_coef <= row_first ? 16'd0 : coef[63:48];
-      if (phase == 3'd6) recip <= coef[15:0];
+      if (phase == 4'd11) left_coef <= row_first ? 16'd0 : coef[63:48];
+      if (phase == 4'd12) recip <= coef[15:0];
       if (target_load) target <= target_data;
     end
   end
@@ -211,17 +220,17 @@ module solver_mac (
       update <= '0;
     end else if (advance) begin
       case (phase)
-        3'd6: begin
+        4'd12: begin
           left_low <= left_coef * update[7:0];
           left_high <= left_coef * update[15:8];
         end
-        3'd0: difference <= 23'(remainder >>> 16);
-        3'd1: begin
+        4'd1: difference <= 23'(remainder >>> 16);
+        4'd2: begin
           partial_low <= difference * $signed({1'b0, recip[7:0]});
           partial_high <= difference * $signed({1'b0, recip[15:8]});
         end
-        3'd2: scaled <= (40'(partial_high) <<< 8) + 40'(partial_low);
-        3'd3: begin
+        4'd3: scaled <= (40'(partial_high) <<< 8) + 40'(partial_low);
+        4'd4: begin
           if (shifted < 0) update <= '0;
           else if (shifted > 28'sd65535) update <= 16'hFFFF;
           else update <= shifted[15:0];

@@ -6,8 +6,8 @@ package tcon_pkg;
   localparam int ZONE_COLS = 16;
   localparam int ZONE_ROWS = 8;
   localparam int ZONES = ZONE_COLS * ZONE_ROWS;
-  localparam int MAC_LANES = 4;
-  localparam int MIN_FIELD_CYCLES = 12288;
+  localparam int MAC_LANES = 2;
+  localparam int MIN_FIELD_CYCLES = 18432;
 
   // Table numbers on the host table bus
   localparam logic [2:0] TABLE_DEGAMMA = 3'd0;

@@ -6,7 +6,7 @@ module solver_tb;
   import tcon_pkg::*;
 
   localparam int TIMEOUT_CYCLES = 20000;
-  localparam int SOLVE_GOAL = 8 * 128 * 7 + 64;
+  localparam int SOLVE_GOAL = 8 * 128 * 13 + 64;
 
   real period_ns = 8.333;
 
