@@ -223,7 +223,8 @@ specification and the testbench run (by its ``+test=`` name) or flow check that 
      - low
      - N = 2 built with a 13-cycle schedule and a least field period of 18,432 cycles, and
        counted with the same synthesis settings (see Solver in the specification)
-     - synthesis cell count, +test=workload (FIGURE mac_lanes, solve_cycles)
+     - synthesis cell count (36,636 logic cells with N = 2 against 39,412 with N = 4, same
+       settings), +test=workload (FIGURE mac_lanes, solve_cycles); closed
    * - R4-1
      - A host coefficient access holds the solver while its reads are in flight: a read issued
        in phase 9 returns while phase 10 is held, and without a buffer the coefficient register

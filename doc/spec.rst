@@ -8,8 +8,8 @@ sends every frame three times, once for each colour field, at 180 fields/s. For 
 chip measures the zones in that colour, solves the LED intensities whose spread light covers
 each zone's target, and sends the panel the field with each pixel compensated for the
 backlight that it will actually see. The chip is built in IHP SG13G2 with a 120 MHz core clock,
-about 39,000 logic cells (42,000 with buffers, ties, pads and macros at synthesis), 11 single-port SRAMs and 80 pads. Its pins, registers, SPI frame
-and TAP are given in the interface specification.
+about 36,600 logic cells (39,000 with buffers, ties, pads and macros at synthesis), 11
+single-port SRAMs and 80 pads. Its pins, registers, SPI frame and TAP are given in the interface specification.
 
 
 Data flow
@@ -579,8 +579,12 @@ The number of lanes N is 2. The requirements let N lie anywhere from 2 to 8 afte
 synthesis and ask for the value whose first synthesis comes nearest the planned size. The zone
 loop below closes only for N of 2 to 4 (see the end of this section), and N = 3 would need 9
 coefficient words a zone, 1,152 against the 1,024 of the coefficient RAMs. The first synthesis
-of the whole chip gave 39,334 logic cells with N = 4, against a planned 32,000. N = 2, with
-the same synthesis settings, is counted in Memories and size.
+of the whole chip gave 39,334 logic cells with N = 4, against a planned 32,000. With the same
+synthesis settings N = 4 now gives 39,412 logic cells (41,791 cells with buffers, ties, pads and
+macros) and N = 2 gives 36,636 (39,001), so N = 2 comes nearer and is used. No other N in the
+range is nearer, since N = 3 cannot be built and N above 4 cannot close the loop. The planned size
+is corrected to the count of N = 2, 36,636 logic cells. Buffers, ties, pads and macros are left
+out of the count because the layout replaces the buffers and the others are fixed.
 
 With N = 2 MAC lanes the solver multiplies two coefficient slots a cycle and updates a zone
 every ceil(25/N) = 13 cycles, 8 x 128 x 13 = 13,312 cycles a colour. It reads the same seven

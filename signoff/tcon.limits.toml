@@ -10,9 +10,10 @@ cells = 64000
 [limits]
 ir_drop_pct = 1.6
 
-[routing]
-top_layer = "Metal5"
-top_supply_layer = "TopMetal2"
+# No [routing] layer rule: that rule counts ports, and every chip port is a
+# bond pad of the kit with its pin on TopMetal2, so it cannot state signal
+# routing on Metal1 to Metal5 for this chip. The project measures those
+# layers on the routed database itself.
 
 # filled chip
 [decks]
@@ -104,6 +105,12 @@ output_ns = [0.0, 16.0]
 name = ["*"]
 modes = ["func", "mbist", "tap", "shift", "capture"]
 load_ff = 10000.0
+
+# outline set at RTL freeze from 56% core utilization (die 2484 um
+# square); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 6170256.0
 
 # solver throughput: at most ceil(25/N) cycles a zone over 8 sweeps of
 # 128 zones, plus 64 cycles of pipeline fill; (24 + N) / N equals
