@@ -39,8 +39,8 @@ mkdir -p build/ci
 # Testbench on RTL
 step bench scripts/run_bench.sh
 
-# Function checks of the sign-off: lock, design, bench, mutants
-signoff_step function signoff/tcon.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j "$threads"
+# Function checks of the sign-off: lock, design, bench, coverage, mutants
+signoff_step function signoff/tcon.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
 
 # Synthesis, the flow through placement and the placed design gate
 step synth make -f tools/tools.mk synth THREADS="$threads"
