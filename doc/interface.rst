@@ -465,7 +465,7 @@ registers to their reset values. The pixel-path and solver resets leave the regi
    * - 0x0001
      - CONFIG
      - RO
-     - 0x00000004
+     - 0x00000002
      - [3:0] MAC_LANES
    * - 0x0002
      - CONTROL

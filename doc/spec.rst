@@ -795,7 +795,8 @@ loaded.
    * - k = 0 to 7
      - ``vid_data[k]``
      - ``pnl_data[k]``
-     - to be filled from the stitch report
+     - 693 to 695 flops each at the freeze netlist's placement; the layout's lengths are in
+       the integration notes, section Test pin map
 
 **MBIST.** One controller runs March C- on all 11 macros in parallel at 120 MHz::
 
@@ -990,8 +991,12 @@ side plus 80 um for its 20 pads of 80 um (1,600 um), so even the smallest core b
      - 2.49
 
 Core area = (cell area + 1.046) / 0.56. The outline is fixed from the cell area measured at RTL
-freeze (with scan, before the clock tree and repair) and never grows. Outline at RTL freeze: to
-be filled from the synthesis report.
+freeze (with scan, before the clock tree and repair) and never grows. The cell area is that of
+the standard cells at global placement of the freeze netlist, with scan flops and lockup latches
+and without buffers and ties, which the flow replaces; flow/freeze_area.tcl measures it. For the
+freeze with N = 2 it is 0.663 mm2 (39,174 cells), so the core is 3.05 mm2, 1747.2 um wide and
+1750.14 um (463 rows) high on the site grid, and the die is 2468 um square (6,091,024 um2). The
+first freeze, with N = 4, had 0.697 mm2, a core of 1764 um and a die of 2484 um.
 
 **Macro rows.** The macros stand in four rows with their pin edges facing the logic that uses
 them, and are not rotated by 90 degrees.

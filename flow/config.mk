@@ -36,10 +36,10 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Floorplan
-# Sides of 1764 um (core) and 2484 um (die), derived in floorplan.tcl.
-export DIE_AREA = 0 0 2484 2484
+# Sides of 1747.2 um (core) and 2468 um (die), derived in floorplan.tcl.
+export DIE_AREA = 0 0 2468 2468
 # The core edges sit on the site grid (0.48 x 3.78 um).
-export CORE_AREA = 360 359.1 2124 2124.36
+export CORE_AREA = 360 359.1 2107.2 2109.24
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export DONT_BUFFER_PORTS = 1

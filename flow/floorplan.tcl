@@ -3,19 +3,21 @@
 # Core side
 #   Macros: 4 x 512x64 (784.48 x 191.34), 3 x 512x32 (416.64 x 191.34),
 #   3 x 512x16 (236.8 x 191.34), 1 x 256x48 (596.48 x 118.78) = 1.046 mm2.
-#   Cells with scan, before the tree and repair, on the whole netlist
-#   (41,887 cells, 5,731 registers): 0.697 mm2.
-#   At 56% the core holds (1.046 + 0.697) / 0.56 = 3.11 mm2, a side of 1764 um.
+#   Cells with scan at global placement, before the tree and repair, without
+#   buffers and ties (39,174 cells, 5,639 registers): 0.663 mm2, measured by
+#   flow/freeze_area.tcl on the freeze netlist.
+#   At 56% the core holds (1.046 + 0.663) / 0.56 = 3.05 mm2, a side of 1747.08 um,
+#   taken up to the site grid: 1747.2 um wide and 463 rows (1750.14 um) high.
 #   The widest row is 1437.92 um of macros and two 20 um gaps, which leaves two
-#   end channels of 143 um.
+#   end channels of 135 um.
 # Die side
 #   From the die edge inward: 70 um seal-ring offset, 70 um bond pad, 180 um pad
 #   cell, then 40 um for the core ring (two 10 um straps 5 um apart, 5 um off the
 #   core) and the pad-to-core routing: 360 um a side, so the die is
-#   1764 + 2 x 360 = 2484 um. Each side has 1844 um between the corner cells for
-#   20 pads of 80 um.
-set core_side 1764.0
-set die_side 2484.0
+#   1747.2 + 2 x 360 = 2467.2 um, taken up to 2468 um for the pad ring's 1 um sites.
+#   Each side has 1828 um between the corner cells for 20 pads of 80 um.
+set core_side 1747.2
+set die_side 2468.0
 
 # Check the outline against the settings
 set block [ord::get_db_block]
@@ -74,7 +76,7 @@ lassign [macro_size u_degamma_ram] degamma_width degamma_height
 # Rows and bands
 # From the south: 60 um channel, pixel row MX, pixel band, pixel row R0, 20 um gap,
 # solver row MX, solver band, solver row R0, 60 um channel. The two bands share
-# 1764 - 120 - 4 x 191.34 - 20 = 858.6 um equally.
+# 1747.2 - 120 - 4 x 191.34 - 20 = 841.8 um equally.
 set edge_channel 60.0
 set centre_gap 20.0
 set band [expr { ($core_side - 2 * $edge_channel - 4 * $macro_height - $centre_gap) / 2.0 }]

@@ -23,16 +23,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   clean-floorplan clean-place clean-cts clean-route clean-final
 
 # Take the netlist and constraints into the flow
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(NETLIST)
+# The -o flags above hide the netlist's date from the stock flow, so a netlist, constraints
+# file or stage setting whose content changed removes the flow's first database, and every stage
+# after it is redone. The constraints source their parts from their own folder, so the flow
+# reads them in place.
+STAGE_SETTINGS = $(addprefix $(PROJECT_DIR)/flow/,config.mk pad.tcl make_tracks.tcl scan_insert.tcl \
+  floorplan.tcl pdn.tcl scan_stitch.tcl constraints.tcl place_repair.tcl cts_prepare.tcl cts.tcl \
+  global_route.tcl)
+
+layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	cp $(NETLIST) $@
-
-# The constraints source their parts from their own folder, so the flow reads them in place
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(SDC)
-	mkdir -p $(LAYOUT_RESULTS)
-	echo "source $(abspath $(SDC))" > $@
-
-layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	sha256sum $(NETLIST) $(PROJECT_DIR)/constraints/*.sdc $(STAGE_SETTINGS) | sed 's|  .*/|  |' \
+	  > $(LAYOUT_RESULTS)/inputs.sha256.new
+	if ! cmp -s $(LAYOUT_RESULTS)/inputs.sha256.new $(LAYOUT_RESULTS)/inputs.sha256; then \
+	  cp $(NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; \
+	  echo "source $(abspath $(SDC))" > $(LAYOUT_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc; \
+	  mv $(LAYOUT_RESULTS)/inputs.sha256.new $(LAYOUT_RESULTS)/inputs.sha256; \
+	  echo "layout-netlist: new netlist or constraints, the flow starts again"; \
+	fi
 
 # Stages, each leaving its database in the results folder
 floorplan: layout-netlist
@@ -102,6 +111,8 @@ place-report:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_func \
 	  TCON_REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc TCON_FUNC_VIEW=0 TCON_ROUTE_CHECK=0 \
 	  TCON_FIGURES=$(LAYOUT_WORK)/placed_figures_func.txt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/freeze_area.tcl RUN_LOG_NAME_STEM=freeze_area \
+	  TCON_FIGURES=$(LAYOUT_WORK)/freeze_area.txt
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  TCON_PLACED_DEF=$(LAYOUT_WORK)/placed.def TCON_PICTURE=$(LAYOUT_WORK)/placed.png
@@ -136,24 +147,44 @@ placed-netlist:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
 	  TCON_NETLIST_DB=$(LAYOUT_RESULTS)/3_place.odb TCON_NETLIST_OUT=$(LAYOUT_WORK)/placed.v
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-VIEWS_DIR = $(LAYOUT_WORK)/views
-LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Hand-off views of the routed chip: GDS, LEF, Liberty at slow and fast, netlist, SPEF at the three
+# sign-off corners and the constraints of each mode
+# They are taken from the layout in $(BUILD)/tcon when BUILD is given, as the top Makefile gives it,
+# so that a copy of a signed-off layout can be turned into views in a build folder of its own.
+VIEWS_WORK = $(if $(BUILD),$(abspath $(BUILD))/tcon,$(LAYOUT_WORK))
+VIEWS_RESULTS = $(VIEWS_WORK)/results/ihp-sg13g2/tcon/base
+VIEWS_DIR = $(VIEWS_WORK)/views
+VIEW_MODES = func mbist tap shift capture
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-view_libs = $(LIB_DIR)/sg13g2_stdcell_$(1).lib $(wildcard $(LIB_DIR)/sg13g2_io_$(2).lib) \
+view_libs = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(1).lib $(IO_LIB_DIR)/sg13g2_io_$(2).lib \
   $(foreach size,256x48 512x16 512x32 512x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(3).lib)
+VIEWS_RUN = $(ORFS) run WORK_HOME=$(VIEWS_WORK) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+  TCON_VIEWS_DIR=$(VIEWS_DIR) TCON_VIEW_SDC_DIR=$(PROJECT_DIR)/constraints
+VIEW_FILES = tcon_chip.gds tcon_chip.lef tcon_chip.v \
+  tcon_chip_slow_1p08V_125C.lib tcon_chip_fast_1p32V_m40C.lib \
+  $(foreach corner,$(VIEW_CORNERS),tcon_chip_$(corner).spef) $(foreach mode,$(VIEW_MODES),tcon_chip_$(mode).sdc)
 
+# Each corner in a session of its own; the slow one also writes the abstract, netlist and constraints
+# The SRAMs have no fast view at -40 C, so the fast corner takes theirs at -55 C, as the sign-off does.
 views:
+	test -s $(VIEWS_RESULTS)/6_final.odb -a -s $(VIEWS_RESULTS)/6_final.gds
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  TCON_VIEW_CORNER=slow TCON_VIEWS_DIR=$(VIEWS_DIR) TCON_VIEW_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	  TCON_VIEW_LIBS="$(call view_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)"
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  TCON_VIEW_CORNER=fast TCON_VIEWS_DIR=$(VIEWS_DIR) TCON_VIEW_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-	  TCON_VIEW_LIBS="$(call view_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)"
-	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/tcon_chip.gds
-	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/tcon_chip.spef
-	cp $(PROJECT_DIR)/constraints/*.sdc $(VIEWS_DIR)/
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow TCON_VIEW_CORNER=slow_1p08V_125C TCON_VIEW_RC_SCALE=1.12 \
+	  TCON_VIEW_LIBS="$(call view_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)" \
+	  TCON_VIEW_MODES="$(VIEW_MODES)"
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_typ TCON_VIEW_CORNER=typ_1p20V_25C TCON_VIEW_RC_SCALE=1.0 \
+	  TCON_VIEW_LIBS= TCON_VIEW_MODES=
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast TCON_VIEW_CORNER=fast_1p32V_m40C TCON_VIEW_RC_SCALE=0.88 \
+	  TCON_VIEW_LIBS="$(call view_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)" \
+	  TCON_VIEW_MODES=
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/tcon_chip.gds
+	cd $(VIEWS_DIR) && for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "views: $$view was not written"; exit 1; }; \
+	done
 	ls -l $(VIEWS_DIR)
 
 # Picture of the routed chip for the README, small enough to commit
