@@ -8,7 +8,8 @@
 # TCON_ECO_REPORT. With nothing to repair the database passes through unchanged.
 #
 # Variables: TCON_CONSTRAINTS_TCL (the project's constraints hook), TCON_ECO_SETUP_MARGIN and
-# TCON_ECO_HOLD_MARGIN (slack to aim for, ns), TCON_ECO_ROUNDS, TCON_ECO_REPORT.
+# TCON_ECO_HOLD_MARGIN (slack to aim for, ns), TCON_ECO_LIMIT_MARGIN (share of a slew or
+# capacitance limit to keep in hand), TCON_ECO_ROUNDS, TCON_ECO_REPORT.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -17,6 +18,7 @@ set_propagated_clock [all_clocks]
 
 set setup_margin $::env(TCON_ECO_SETUP_MARGIN)
 set hold_margin $::env(TCON_ECO_HOLD_MARGIN)
+set limit_margin $::env(TCON_ECO_LIMIT_MARGIN)
 set rounds $::env(TCON_ECO_ROUNDS)
 set report_file $::env(TCON_ECO_REPORT)
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
@@ -53,15 +55,28 @@ proc scene_slack { scene delay } {
   return $worst
 }
 
-# Pins over the slew, capacitance and fanout limits, leaving out the output pads' board-side pins,
-# which carry the board load and which the sign-off holds to the pads' delay tables instead
+# Pins over the slew, capacitance and fanout limits, or within the limit margin of a slew or
+# capacitance limit, leaving out the output pads' board-side pins, which carry the board load and
+# which the sign-off holds to the pads' delay tables instead. The sign-off's own extraction reads
+# a few percent more capacitance than this one, so a pin near its limit here can be over it there.
 proc limit_violations {} {
+  global limit_margin
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 2000
   set text [sta::redirect_string_end]
   set count 0
+  set kind ""
   foreach line [split $text "\n"] {
-    if { [string match *VIOLATED* $line] && ![string match *.u_cell/pad* [lindex $line 0]] } {
+    if { [regexp {^max (slew|capacitance|fanout)} $line -> kind] } {
+      continue
+    }
+    if { [llength $line] < 4 || ![string is double -strict [lindex $line 1]]
+         || [string match *.u_cell/pad* [lindex $line 0]] } {
+      continue
+    }
+    lassign $line pin limit value slack
+    set margin [expr { $kind eq "fanout" ? 0.0 : $limit_margin * $limit }]
+    if { $slack < $margin } {
       incr count
     }
   }
@@ -79,7 +94,7 @@ proc timing_state { label } {
     lappend parts "$scene setup [scene_slack $scene max] hold [scene_slack $scene min]"
   }
   set limits [limit_violations]
-  set line [format "eco: %s: worst setup %.3f ns, hold %.3f ns (%s); %d pins over limits" \
+  set line [format "eco: %s: worst setup %.3f ns, hold %.3f ns (%s); %d pins over or near limits" \
     $label [expr { $setup * 1e9 }] [expr { $hold * 1e9 }] [join $parts ", "] $limits]
   puts $line
   return [list $line [expr { $setup * 1e9 }] [expr { $hold * 1e9 }] $limits]
@@ -96,8 +111,10 @@ set lines [list [lindex $before 0]]
 if { $setup_miss || $hold_miss || $limit_miss } {
   # Fillers leave no room for new cells; they are laid again after the repair
   remove_fillers
+  set percent [expr { round($limit_margin * 100) }]
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extract_args -route_args $route_args
+    -extract_args $extract_args -route_args $route_args \
+    -design_args [list -cap_margin $percent -slew_margin $percent]
   filler_placement $::env(FILL_CELLS)
   global_connect
   # check_placement stops the run on an illegal placement
@@ -111,12 +128,12 @@ if { $setup_miss || $hold_miss || $limit_miss } {
     utl::error FLW 601 "ECO left $wiring_faults wiring faults"
   }
 } else {
-  lappend lines "eco: nothing to repair at setup margin $setup_margin ns and hold margin $hold_margin ns; the database passes through unchanged"
+  lappend lines "eco: nothing to repair at setup margin $setup_margin ns, hold margin $hold_margin ns and limit margin $limit_margin; the database passes through unchanged"
 }
 
 set out [open $report_file w]
 puts $out "# ECO stage on [file join $::env(RESULTS_DIR) 5_route.odb], flow mode, slow and fast corners, extracted parasitics"
-puts $out "# setup margin $setup_margin ns, hold margin $hold_margin ns, at most $rounds rounds"
+puts $out "# setup margin $setup_margin ns, hold margin $hold_margin ns, limit margin $limit_margin, at most $rounds rounds"
 foreach line $lines {
   puts $line
   puts $out $line
