@@ -60,9 +60,12 @@ route: cts
 # ECO stage on the routed database (5_route.odb to 6_1_fill.odb, the finish stage's input): it
 # repairs the setup, hold and limit misses left on extracted parasitics. Its margins cover the gap to
 # the sign-off's own extraction corners, measured on run 11 and on a forced ECO of its database
-# (setup 0.10 ns better here, hold 0.02 ns better at most).
+# (setup 0.10 ns better here, hold 0.02 ns better at most), and on run 17, where one net read
+# 279.6 fF here and 308.6 fF at sign-off against a 300 fF limit, so pins within 15% of a slew
+# or capacitance limit are repaired too.
 ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.03
+ECO_LIMIT_MARGIN ?= 0.15
 ECO_ROUNDS ?= 3
 eco: route
 	$(MAKE) -f $(FLOW_MK) $(LAYOUT_RESULTS)/6_1_fill.odb
@@ -71,7 +74,7 @@ $(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ECO_TCL) 
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco \
 	  TCON_CONSTRAINTS_TCL=$(PROJECT_DIR)/flow/constraints.tcl TCON_ECO_REPORT=$(LAYOUT_WORK)/eco.rpt \
 	  TCON_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TCON_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  TCON_ECO_ROUNDS=$(ECO_ROUNDS)
+	  TCON_ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) TCON_ECO_ROUNDS=$(ECO_ROUNDS)
 	test -s $@ -a -s $(LAYOUT_WORK)/eco.rpt
 
 final: eco
