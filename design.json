@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=spi",
       "+test=fields",
       "+test=fifo",

@@ -6,8 +6,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-/var/cache/tcon-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=8.333
-runs=("+test=workload" "+test=mbist" "+test=resets" "+test=spi" "+test=fields" "+test=fifo"
-      "+test=overrun" "+test=startup" "+test=dim" "+test=solver" "+test=format" "+test=jtag")
+runs=("+test=workload" "+test=mbist" "+test=resets +verilator+rand+reset+2 +verilator+seed+7" "+test=spi"
+      "+test=fields" "+test=fifo" "+test=overrun" "+test=startup" "+test=dim" "+test=solver" "+test=format"
+      "+test=jtag")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

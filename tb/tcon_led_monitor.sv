@@ -24,6 +24,7 @@ module tcon_led_monitor (
   int frames_checked = 0;
   int latches_checked = 0;
   int transfers_cut = 0;
+  int bits_before_cut = 0;
   bit phase_check = 0;
 
   function automatic void fail(string text);
@@ -81,7 +82,8 @@ module tcon_led_monitor (
     return 0;
   endfunction
 
-  // Transfers in flight end at each rst_n fall and each hold (scan); the epoch counts these cuts
+  // Transfers in flight end at each rst_n fall, each hold (scan) and each restart that the bench
+  // calls out; the epoch counts these cuts
   int link_epoch = 0;
   realtime cut_time = 0;
   string cut_reason = "";
@@ -103,6 +105,13 @@ module tcon_led_monitor (
     cut_reason = reason;
     hold_from = $realtime;
     hold_reason = reason;
+  endfunction
+
+  // A new request restarts the link and drops the transfer in flight
+  function automatic void restart_link(string reason);
+    link_epoch++;
+    cut_time = $realtime;
+    cut_reason = reason;
   endfunction
 
   function automatic void release_link();
@@ -264,9 +273,51 @@ module tcon_led_monitor (
     return hits;
   endfunction
 
+  // Judge a zero transfer cut at t_cut. Its first bit comes between t_lo and t_hi, then a bit
+  // every 8 clk cycles until the cut, each 0, with no latch unless all 512 were sent. A transfer
+  // that this one restarts may leave a few bits first, so a gap up to t_hi starts the count
+  // again. Returns the bits sent, or -1 if none started.
+  function automatic int zero_prefix(string tag, realtime t_lo, realtime t_hi, realtime t_cut, int least = 0);
+    int first;
+    int last;
+    int count;
+    realtime gap;
+    first = index_at(t_lo);
+    if (first >= sample_time.size() || sample_time[first] > t_hi || sample_time[first] >= t_cut) return -1;
+    count = 0;
+    for (int i = first; i < sample_time.size() && sample_time[i] < t_cut; i++) begin
+      if (sample_bits[i] != 5'b00000)
+        fail($sformatf("%s: bit %0d is %05b, expected 0 (t=%0t)", tag, count, sample_bits[i], sample_time[i]));
+      if (count > 0) begin
+        gap = (sample_time[i] - sample_time[i-1]) / clk_period;
+        if (gap > 8.5 && sample_time[i] <= t_hi) begin
+          count = 0;
+        end else if (gap < 7.5 || gap > 8.5) begin
+          fail($sformatf("%s: bit %0d %0.1f clk cycles after the one before (t=%0t)", tag, count, gap, sample_time[i]));
+        end
+      end
+      sample_claimed[i] = 1;
+      last = i;
+      count++;
+    end
+    if (trace) $display("led: %s: %0d bits from t=%0t to the cut at t=%0t", tag, count, sample_time[first], t_cut);
+    if (count < least)
+      fail($sformatf("%s: %0d bits before the cut at t=%0t, expected at least %0d", tag, count, t_cut, least));
+    if (count > FRAME_BITS + 4)
+      fail($sformatf("%s: %0d bits in one run", tag, count));
+    if (count >= FRAME_BITS) begin
+      frames_checked++;
+      void'(claim_latches(sample_time[last], t_cut));
+    end else begin
+      first = latch_between(t_lo, t_cut);
+      if (first >= 0) fail($sformatf("%s: latch at t=%0t in a transfer cut at t=%0t", tag, latch_time[first], t_cut));
+    end
+    return count;
+  endfunction
+
   // Blank transfer whose first bit is due between t_lo and t_hi: 512 zero bits and the latch
-  // right after the last one. An rst_n fall or a hold before its latch is due cuts it, and the
-  // bits sent until then are not judged.
+  // right after the last one. An rst_n fall or a hold before its latch is due cuts it, and then
+  // only the bits sent before the cut are judged.
   task automatic check_blank(string tag, realtime t_lo, realtime t_hi, int epoch);
     zone_vec_t zeros;
     realtime t_done;
@@ -274,6 +325,7 @@ module tcon_led_monitor (
     int latch_index;
     bit started;
     string why;
+    int bits;
     foreach (zeros[z]) zeros[z] = 0;
     t_done = t_hi + ((FRAME_BITS - 1) * 8 + 9) * clk_period;
     while ($realtime < t_done && link_epoch == epoch) @(posedge clk);
@@ -282,9 +334,16 @@ module tcon_led_monitor (
     started = first < sample_time.size() && sample_time[first] <= t_hi;
     if (link_epoch != epoch
         && (!started || cut_time < sample_time[first] + ((FRAME_BITS - 1) * 8 + 8.5) * clk_period)) begin
-      ignore(t_lo, cut_time, $sformatf("%s cut by %s", tag, cut_reason));
       transfers_cut++;
-      $display("led: %s due from t=%0t cut by %s at t=%0t, not judged", tag, t_lo, cut_reason, cut_time);
+      if (!started && cut_time > t_hi) begin
+        fail($sformatf("%s: no rising led_clk between t=%0t and t=%0t", tag, t_lo, t_hi));
+        return;
+      end
+      bits = zero_prefix(tag, t_lo, t_hi, cut_time, int'((cut_time - t_hi) / clk_period) / 8 - 1);
+      if (bits > 0) bits_before_cut += bits;
+      if (trace || bits <= 0)
+        $display("led: %s due from t=%0t cut by %s at t=%0t after %0d bits", tag, t_lo, cut_reason, cut_time,
+                 bits < 0 ? 0 : bits);
       return;
     end
     if (!started) begin

@@ -11,7 +11,8 @@ module tcon_panel_monitor (
   input logic [1:0] pnl_field,
   input logic       pnl_de,
   input logic       pnl_hsync,
-  input logic       pnl_vsync
+  input logic       pnl_vsync,
+  input logic       test_mode
 );
 
   import tcon_model_pkg::*;
@@ -55,6 +56,18 @@ module tcon_panel_monitor (
     expected.delete();
     resume_at_vsync = 1;
   endfunction
+
+  // pnl_data is 0 outside DE in every cycle after the first reset, judged or not, except in test mode
+  bit quiet_check = 0;
+  int quiet_errors = 0;
+
+  always @(negedge pnl_clk) begin
+    if (quiet_check && !test_mode && !pnl_de && pnl_data !== 8'h00) begin
+      quiet_errors++;
+      if (quiet_errors <= 3) fail($sformatf("pnl_data %02h with pnl_de low", pnl_data));
+      else errors++;
+    end
+  end
 
   // Output capture on the falling edge, half a period after launch
   bit [7:0] line_data [$];

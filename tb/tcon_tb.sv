@@ -37,7 +37,7 @@ module tcon_tb;
 
   tcon_panel_monitor pmon (
     .vid_clk, .vid_de, .vid_hsync, .vid_vsync,
-    .pnl_clk, .pnl_data, .pnl_field, .pnl_de, .pnl_hsync, .pnl_vsync
+    .pnl_clk, .pnl_data, .pnl_field, .pnl_de, .pnl_hsync, .pnl_vsync, .test_mode
   );
 
   tcon_led_monitor lmon (.clk, .rst_n, .led_clk, .led_data, .led_latch);
@@ -264,8 +264,8 @@ module tcon_tb;
     return (h ^ (h >>> 16)) & 32'h7FFF_FFFF;
   endfunction
 
-  // Picture kinds: 0 black, 1 some zones lit, 2 every zone lit, 3 dim, 4 one lit row,
-  // 5 bright zones beside dim ones
+  // Picture kinds: 0 black, 1 few zones lit, 2 scattered zones and one group lit, 3 dim, 4 one lit
+  // row, 5 bright zones beside dim ones
   function automatic bit lit_zone(int kind, int picture, int zone);
     case (kind)
       0: return 0;
@@ -451,11 +451,11 @@ module tcon_tb;
   // Format: vid_clk cycles per line, lines per field, first DE line, DE lines
   int fmt_h_total = 160;
   int fmt_h_start = 16;
-  int fmt_lines = 52;
+  int fmt_lines = 73;
   int fmt_v_start = 6;
   int fmt_active = 32;
   int fmt_len = -1;
-  int fmt_early_vsync_line = -1;
+  int fmt_early_vsync = -1;
   int len_line [$];
   int len_value [$];
 
@@ -642,8 +642,8 @@ module tcon_tb;
     end
     for (int h = 0; h < fmt_h_total; h++) begin
       @(negedge vid_clk);
-      vsync_line = (line < 2) || (fmt_early_vsync_line >= 0 && line >= fmt_early_vsync_line
-                                  && line < fmt_early_vsync_line + 2);
+      vsync_line = (line < 2) || (fmt_early_vsync >= 0 && line * fmt_h_total + h >= fmt_early_vsync
+                                  && line * fmt_h_total + h < fmt_early_vsync + fmt_h_total / 2);
       if (vsync_line && !vid_vsync) begin
         vid_vsync = 1;
         on_vsync($realtime);
@@ -707,9 +707,8 @@ module tcon_tb;
   endtask
 
   // Wait until the present field is past its LED transfer and solve
-  task automatic wait_mid_field();
-    @(field_started);
-    #(9000 * clk_period);
+  task automatic wait_settled();
+    delay_until(t_field_start + field_settled() * clk_period);
   endtask
 
   // ------------------------------------------------------------------
@@ -815,23 +814,32 @@ module tcon_tb;
     return last_accept_time + vsync_timeout_reg * 1024.0 * clk_period;
   endfunction
 
-  // The LED monitor expects the blank transfer after each release by itself
-  task automatic chip_reset(real low_ns);
-    realtime t_release;
+  // rst_n low for low_ns, returning at its release. The LED monitor expects the blank transfer
+  // after each release by itself.
+  realtime t_rst_n_rose = -1;
+
+  task automatic rst_n_pulse(real low_ns);
     rst_n = 0;
     lmon.phase_check = 0;
     pmon.suspend();
     pix_held = 1;
     solver_held = 1;
     watchdog_armed = 0;
+    close_sweep_led($realtime, "cut by rst_n");
     abandon_field($realtime + low_ns + 200, "cut by rst_n");
     sched.reset_all();
+    expect_flags = 0;
     #(low_ns);
     rst_n = 1;
-    t_release = $realtime;
-    if (judge_from < 0) judge_from = t_release;
+    t_rst_n_rose = $realtime;
+    if (judge_from < 0) judge_from = t_rst_n_rose;
+    pmon.quiet_check = 1;
     lmon.phase_check = 1;
     registers_at_reset();
+  endtask
+
+  task automatic chip_reset(real low_ns);
+    rst_n_pulse(low_ns);
     #(40 * clk_period);
   endtask
 
@@ -909,23 +917,33 @@ module tcon_tb;
     bit [31:0] value;
     @(active_end);
     #(fmt_h_total * vid_period);
+    wait_settled();
     reg_read(REG_STATUS, value);
+    if (value[3]) fail($sformatf("%s: STATUS.SOLVER_BUSY late in the field", tag));
+    judge_status(tag, value);
+  endtask
+
+  function automatic void judge_status(string tag, bit [31:0] value);
     if (value[1:0] != 2'(sched.field_id)) fail($sformatf("%s: STATUS.FIELD_ID %0d, expected %0d", tag, value[1:0], sched.field_id));
     if (value[2] != sched.parity) fail($sformatf("%s: STATUS.FRAME_PARITY %0d, expected %0d", tag, value[2], sched.parity));
     if (value[7:5] != sched.field_valid_bits())
       fail($sformatf("%s: STATUS.FIELD_VALID %03b, expected %03b", tag, value[7:5], sched.field_valid_bits()));
     if (value[13:8] != sched.stats_valid_bits())
       fail($sformatf("%s: STATUS.STATS_VALID %06b, expected %06b", tag, value[13:8], sched.stats_valid_bits()));
-  endtask
+  endfunction
 
-  task automatic check_flags(string tag, bit clear = 1);
-    bit [31:0] value;
+  function automatic void judge_flags(string tag, bit [31:0] value);
     bit [7:0] want;
     want = expect_flags;
     if (sched.overrun) want[FLAG_OVERRUN] = 1;
-    reg_read(REG_FLAGS, value);
     if ((value[7:0] & ~maybe_flags) != (want & ~maybe_flags))
       fail($sformatf("%s: FLAGS %08b, expected %08b (free %08b)", tag, value[7:0], want, maybe_flags));
+  endfunction
+
+  task automatic check_flags(string tag, bit clear = 1);
+    bit [31:0] value;
+    reg_read(REG_FLAGS, value);
+    judge_flags(tag, value);
     if (clear) begin
       reg_write(REG_FLAGS, 32'hFF);
       expect_flags = 0;
@@ -943,7 +961,14 @@ module tcon_tb;
   endfunction
 
   // Loose ceiling where zone_stats takes many stats-RAM cycles during the solve
-  localparam int SOLVE_CEILING = 8192;
+  function automatic int solve_ceiling();
+    return solve_least() + 1024;
+  endfunction
+
+  // Cycles from a field's VSYNC to beyond its solve, with room for stats-RAM waits
+  function automatic int field_settled();
+    return solve_goal() + 1100;
+  endfunction
 
   function automatic void check_solve_cycles(string tag, int value, int ceiling);
     if (value < solve_least() || value > ceiling)
@@ -956,7 +981,7 @@ module tcon_tb;
     solve_cycles_seen = value[15:0];
     if (value != 0) sched.solve_time = (value[15:0] + 300) * clk_period;
     check_equal("SOLVE_CYCLES bits 31:16", value[31:16], 0);
-    check_solve_cycles("after a solve", value[15:0], SOLVE_CEILING);
+    check_solve_cycles("after a solve", value[15:0], solve_ceiling());
   endtask
 
   // Blank transfer of a video loss, due one watchdog period after the last accepted VSYNC;
@@ -1076,7 +1101,7 @@ module tcon_tb;
     want_zone_h = 4;
     fmt_h_total = 160;
     fmt_h_start = 16;
-    fmt_lines = 52;
+    fmt_lines = 73;
     fmt_v_start = 6;
     fmt_active = 32;
     fmt_len = -1;
@@ -1125,9 +1150,9 @@ module tcon_tb;
     if (solve_cycles_seen == 0 || solve_cycles_seen > 8 * 128 * ((25 + mac_lanes - 1) / mac_lanes) + 64)
       fail($sformatf("SOLVE_CYCLES %0d against the goal of %0d", solve_cycles_seen,
                      8 * 128 * ((25 + mac_lanes - 1) / mac_lanes) + 64));
-    #(12000 * clk_period);
 
     // Read SOLVE_CYCLES after this field's solve, and again before the next one ends
+    wait_settled();
     reg_read(REG_SOLVE_CYCLES, value);
     check_solve_cycles("workload", value[15:0], solve_goal());
     $display("workload: SOLVE_CYCLES %0d, goal %0d (t=%0t)", value[15:0], solve_goal(), $realtime);
@@ -1141,11 +1166,10 @@ module tcon_tb;
   task automatic test_fields();
     realtime t_timeout;
     small_format();
-    with_settings(20, 16'hFFFF, 64, 16);
+    with_settings(20, 16'hFFFF, 64, 20);
     pictures = '{101};
     bring_up();
     wait_fields(4);
-    #(10000 * clk_period);
     check_status("fields");
     check_flags("fields");
     report_progress("fields");
@@ -1215,7 +1239,7 @@ module tcon_tb;
 
     // Add lines below the grid, where a slow clk leaves the statistics alone
     stop_video();
-    fmt_lines = 56;
+    fmt_lines = 77;
     fmt_active = 36;
     video_on = 1;
     wait_fields(1);
@@ -1254,11 +1278,11 @@ module tcon_tb;
     pixel_reset_pulse(32'h1, 2000);
     wait_fields(2);
     stop_video();
-    fmt_lines = 52;
+    fmt_lines = 73;
     fmt_active = 32;
     video_on = 1;
     wait_fields(2);
-    #(9000 * clk_period);
+    wait_settled();
     check_flags("fifo after the pixel-path reset");
     report_progress("fifo, panel underflow");
   endtask
@@ -1272,25 +1296,38 @@ module tcon_tb;
     read_solve_cycles();
     $display("overrun: SOLVE_CYCLES %0d, field %0.0f cycles", solve_cycles_seen, field_cycles());
 
-    // Fields just over the least period: between one and two solves at N = 4
+    // Fields 85 cycles over the least period
     stop_video();
-    fmt_lines = 49;
+    fmt_h_total = 163;
+    fmt_lines = 71;
     $display("overrun: field now %0.0f cycles", field_cycles());
     video_on = 1;
     wait_fields(6);
+    check_status("overrun, short fields");
     check_flags("overrun, short fields");
     report_progress("overrun, short fields");
 
     // A VSYNC in the middle of a solve is early and ignored
     stop_video();
-    fmt_lines = 70;
-    fmt_early_vsync_line = 22;
+    fmt_h_total = 160;
+    fmt_lines = 73;
+    fmt_early_vsync = 22 * fmt_h_total;
     video_on = 1;
     wait_fields(1);
     #(30 * fmt_h_total * vid_period);
-    fmt_early_vsync_line = -1;
-    wait_fields(4);
+    fmt_early_vsync = -1;
+    wait_fields(2);
     check_flags("overrun, early VSYNC");
+
+    // A VSYNC 100 cycles short of the least period is early, and the field runs on to the next
+    @(field_started);
+    fmt_early_vsync = int'((MIN_FIELD_CYCLES - 100) * clk_period / vid_period);
+    $display("overrun: early VSYNC %0.0f cycles after the field's own", fmt_early_vsync * vid_period / clk_period);
+    wait_fields(1);
+    fmt_early_vsync = -1;
+    wait_fields(2);
+    check_status("overrun, VSYNC short of the least period");
+    check_flags("overrun, VSYNC short of the least period");
     report_progress("overrun, early VSYNC");
   endtask
 
@@ -1321,7 +1358,6 @@ module tcon_tb;
     // Pixel path first, solver still held
     release_resets(32'h2);
     wait_fields(5);
-    #(9000 * clk_period);
     check_status("startup, solver held");
     check_flags("startup, solver held");
 
@@ -1329,7 +1365,6 @@ module tcon_tb;
     reg_write(REG_CONTROL, 32'h0);
     solver_held = 0;
     wait_fields(9);
-    #(9000 * clk_period);
     check_status("startup");
     check_flags("startup");
     report_progress("startup");
@@ -1365,7 +1400,6 @@ module tcon_tb;
     wait_fields(10);
     read_solve_cycles();
     $display("solver: SOLVE_CYCLES %0d with %0d MAC lanes", solve_cycles_seen, mac_lanes);
-    #(10000 * clk_period);
     check_status("solver");
     check_flags("solver");
     report_progress("solver");
@@ -1403,7 +1437,7 @@ module tcon_tb;
     pictures = '{211};
     fmt_h_total = 68;
     fmt_h_start = 2;
-    fmt_lines = 120;
+    fmt_lines = 172;
     fmt_v_start = 1;
     fmt_active = 8;
     zone_w_reg = 2;
@@ -1417,7 +1451,7 @@ module tcon_tb;
     // Two frames of the picture at ZONE_W = 4 fill every stats region
     do wait_fields(1); while (sched.field_id != 0 || cur_picture != 211);
     wait_fields(6);
-    #(9000 * clk_period);
+    wait_settled();
     check_flags("solver, zones of 4 x 1");
     report_progress("solver, zones of 4 x 1");
 
@@ -1425,7 +1459,6 @@ module tcon_tb;
     set_zone_size(2, 1);
     video_on = 1;
     wait_fields(6);
-    #(9000 * clk_period);
     check_status("solver, zones of 2 x 1");
     check_flags("solver, zones of 2 x 1");
     report_progress("solver, zones of 2 x 1");
@@ -1452,7 +1485,7 @@ module tcon_tb;
     fmt_active = 32;
     video_on = 1;
     wait_fields(2);
-    #(9000 * clk_period);
+    wait_settled();
     check_flags("format, long lines and field");
     report_progress("format, long");
 
@@ -1469,7 +1502,7 @@ module tcon_tb;
     fmt_active = 32;
     video_on = 1;
     wait_fields(3);
-    #(9000 * clk_period);
+    wait_settled();
     check_flags("format, short lines and field");
     report_progress("format, short");
 
@@ -1480,7 +1513,7 @@ module tcon_tb;
     reg_write(REG_ZONE_SIZE, (32'(zone_h_reg) << 16) | 32'd6);
     zone_w_reg = 6;
     wait_fields(4);
-    #(9000 * clk_period);
+    wait_settled();
     expect_flags[FLAG_LONG_LINE] = 1;
     check_flags("format, ZONE_W change");
     report_progress("format, ZONE_W change");
@@ -1648,7 +1681,7 @@ module tcon_tb;
 
     // Start in mid-field, after the transfer and the solve
     @(field_started);
-    #(9000 * clk_period);
+    wait_settled();
     tap_idle(2);
     tap_ir(4'b1000, captured);
     check_equal("Capture-IR", captured, 4'b0001);
@@ -1830,7 +1863,7 @@ module tcon_tb;
   // Pixel-path reset through CONTROL in mid-field, after the solve
   task automatic pixel_reset_pulse(bit [31:0] control, real hold_ns);
     @(field_started);
-    #(9000 * clk_period);
+    wait_settled();
     pmon.suspend();
     close_field(1'b0);
     pix_held = 1;
@@ -1848,15 +1881,532 @@ module tcon_tb;
     panel_resume_pending = 1;
   endtask
 
+  // ------------------------------------------------------------------
+  // Reset sweeps
+
+  localparam real RST_N_LEAST_NS = 1000.0;
+  localparam real CS_N_LEAST_NS = 100.0;
+
+  // Cycles from the last rising SCLK edge of a register write to the register, and to the
+  // pixel-path reset that CONTROL.PIX_RESET gives one flop later
+  localparam int REG_WRITE_CYCLES = 4;
+  localparam int PIX_RESET_CYCLES = REG_WRITE_CYCLES + 1;
+
+  // Cycles from the falling TCK edge in Update-DR with START to the end of a run that STOP_REQ
+  // ends after March element 0, where a CONTROL write in the same cycle loses and one a cycle
+  // later stands
+  localparam int MBIST_STOPPED_CYCLES = 532;
+
+  // Sweep fields: VSYNC on lines 0 and 1, checked lines from line 2, and the swept line
+  localparam int SWEEP_LINE = 6;
+
+  // PIX_RESET from this many cycles after a VSYNC leaves that field's LED transfer started
+  localparam int LED_SURE_CYCLES = 40;
+
+  int sweep_points = 0;
+  realtime sweep_led_from = -1;
+  bit sweep_led_needed = 0;
+
+  task automatic delay_until(realtime t);
+    if ($realtime < t) #(t - $realtime);
+  endtask
+
+  // Wait for the falling clk edge in the k-th clk cycle after t_ref (k = 1 is the first)
+  task automatic at_cycle(realtime t_ref, int k);
+    delay_until(t_ref + (k - 1) * clk_period);
+    @(negedge clk);
+  endtask
+
+  // Write one register so that the last rising SCLK edge of the frame comes at t_edge
+  task automatic spi_write_at(bit [15:0] addr, bit [31:0] value, realtime t_edge);
+    if ($realtime > t_edge - 5600) fail($sformatf("bench: SPI write due at t=%0t started late", t_edge));
+    delay_until(t_edge - 5600);
+    if (spi_busy) fail($sformatf("bench: SPI busy at the write due at t=%0t", t_edge));
+    reg_write(addr, value);
+  endtask
+
+  // A zero transfer that starts between t_lo and t_hi, or not unless needed, judged up to t_cut
+  task automatic zero_transfer_later(string tag, realtime t_lo, realtime t_hi, realtime t_cut, int least,
+                                     bit needed);
+    fork
+      begin
+        lmon.wait_until(t_cut + 16 * clk_period);
+        if (lmon.zero_prefix(tag, t_lo, t_hi, t_cut, least) < 0 && needed)
+          fail($sformatf("%s: no rising led_clk between t=%0t and t=%0t", tag, t_lo, t_hi));
+      end
+    join_none
+  endtask
+
+  // Judge the zero transfer of the present sweep field up to t_cut, which must run on until then
+  task automatic close_sweep_led(realtime t_cut, string why, int least = -1);
+    if (sweep_led_from < 0) return;
+    if (least < 0) begin
+      least = sweep_led_needed ? int'((t_cut - sweep_led_from) / clk_period - FIELD_START_CYCLES) / 8 - 1 : 0;
+      if (least > 511) least = 511;
+    end
+    zero_transfer_later($sformatf("LED transfer of the sweep field at t=%0t, %s", sweep_led_from, why),
+                        sweep_led_from, sweep_led_from + FIELD_START_CYCLES * clk_period, t_cut, least,
+                        sweep_led_needed);
+    sweep_led_from = -1;
+  endtask
+
+  // Status of a sweep field, and the flags too unless they wait for the end of the sweep, read
+  // once the field has started
+  task automatic sweep_status(string tag, bit with_flags);
+    bit [31:0] words [$];
+    spi_read(REG_STATUS, with_flags ? 2 : 1, words);
+    judge_status(tag, words[0]);
+    if (words[0][4:3] != 0) fail($sformatf("%s: STATUS.MBIST_ACTIVE or SOLVER_BUSY set (%08h)", tag, words[0]));
+    if (with_flags) judge_flags(tag, words[1]);
+  endtask
+
+  // Release the pixel path with the solver held, after either reset. MEAN_MUL keeps its reset
+  // value, which only the held solver would use.
+  task automatic sweep_release();
+    if (zone_w_reg != want_zone_w || zone_h_reg != want_zone_h) begin
+      zone_w_reg = want_zone_w;
+      zone_h_reg = want_zone_h;
+      reg_write(REG_ZONE_SIZE, (32'(zone_h_reg) << 16) | 32'(zone_w_reg));
+    end
+    reg_write(REG_CONTROL, 32'h2);
+    pix_held = 0;
+    sched.reset_pixel_path();
+    panel_resume_pending = 1;
+  endtask
+
+  // Pixel-path reset and release between the sweeps
+  task automatic pixel_reset_now();
+    #(40 * vid_period);
+    pmon.suspend();
+    reg_write(REG_CONTROL, 32'h3);
+    pix_held = 1;
+    cur_ctx = null;
+    sched.reset_pixel_path();
+    sweep_release();
+  endtask
+
+  // ---- SPI
+
+  // One frame bit for the sweeps, which stop clocking once spi_cs_n has risen
+  task automatic sweep_bit(bit mosi, ref bit stop, output bit miso);
+    miso = 0;
+    if (stop) return;
+    spi_mosi = mosi;
+    #50;
+    if (stop) return;
+    miso = spi_miso;
+    spi_sclk = 1;
+    #50;
+    spi_sclk = 0;
+  endtask
+
+  // Read TARGET_MIX, which holds 5Ah, and meet the request, which leaves on rising SCLK edge 24,
+  // with a reset in the k-th clk cycle after that edge: 0 rst_n, 1 spi_cs_n, 2 both
+  task automatic spi_read_sweep(int what, int k);
+    bit [23:0] header;
+    bit [31:0] word;
+    bit [31:0] words [$];
+    bit stop;
+    bit miso;
+    realtime t0;
+    string tag;
+    tag = $sformatf("%s in cycle %0d of a read request", what == 0 ? "rst_n" : what == 1 ? "spi_cs_n" : "rst_n with spi_cs_n", k);
+    header = {8'h03, 16'(REG_TARGET_MIX)};
+    spi_lock();
+    stop = 0;
+    word = 0;
+    spi_cs_n = 0;
+    t0 = $realtime;
+    #50;
+    fork
+      for (int i = 0; i < 64; i++) begin
+        sweep_bit(i < 24 ? header[23 - i] : 1'b0, stop, miso);
+        if (i >= 32) word[63 - i] = miso;
+      end
+      begin
+        at_cycle(t0 + 2400, k);
+        if (what != 0) begin
+          stop = 1;
+          spi_sclk = 0;
+          spi_cs_n = 1;
+        end
+        if (what != 1) rst_n_pulse(RST_N_LEAST_NS);
+      end
+    join
+    spi_mosi = 0;
+
+    // First access after the reset
+    if (what == 1) begin
+      #(CS_N_LEAST_NS);
+      spi_unlock();
+      reg_expect({tag, ": TARGET_MIX read next"}, REG_TARGET_MIX, 32'h5A);
+    end else begin
+      check_equal({tag, ": read data after rst_n fell"}, word, 0);
+      #50;
+      spi_cs_n = 1;
+      #(CS_N_LEAST_NS);
+      delay_until(t_rst_n_rose + RST_N_LEAST_NS);
+      spi_unlock();
+      spi_read(REG_MEAN_MUL, 2, words);
+      check_equal({tag, ": MEAN_MUL after rst_n"}, words[0], 6991);
+      check_equal({tag, ": TARGET_MIX after rst_n"}, words[1], 0);
+      reg_write(REG_TARGET_MIX, 32'h5A);
+    end
+    sweep_points++;
+  endtask
+
+  // Write TARGET_MIX and raise spi_cs_n in the k-th clk cycle after rising SCLK edge 56, the last
+  // edge of the word: the word stands if that edge came first
+  task automatic spi_write_sweep(int k, bit [7:0] value, inout bit [7:0] held);
+    bit [55:0] frame;
+    bit stop;
+    bit miso;
+    bit landed;
+    realtime t0;
+    realtime t_edge;
+    frame = {8'h02, 16'(REG_TARGET_MIX), 24'h0, value};
+    spi_lock();
+    stop = 0;
+    spi_cs_n = 0;
+    t0 = $realtime;
+    t_edge = t0 + 5600;
+    #50;
+    fork
+      for (int i = 0; i < 56; i++) sweep_bit(frame[55 - i], stop, miso);
+      begin
+        at_cycle(t_edge, k);
+        if ($realtime > t_edge - 1 && $realtime < t_edge + 1) #2;
+        landed = $realtime > t_edge;
+        stop = 1;
+        spi_sclk = 0;
+        spi_cs_n = 1;
+      end
+    join
+    spi_mosi = 0;
+    #(CS_N_LEAST_NS);
+    spi_unlock();
+    if (landed) held = value;
+    reg_expect($sformatf("TARGET_MIX after spi_cs_n in cycle %0d after the last edge of its write", k),
+               REG_TARGET_MIX, 32'(held));
+    sweep_points++;
+  endtask
+
+  // Write degamma entry 200 and meet the request, which leaves on rising SCLK edge 88, with rst_n
+  // in the k-th clk cycle after it. The table keeps its contents through rst_n, so the entry shows
+  // whether the write landed.
+  task automatic table_write_sweep(int k, bit [47:0] value, inout bit [47:0] held, output bit landed);
+    bit [87:0] frame;
+    bit [47:0] seen;
+    bit stop;
+    bit miso;
+    realtime t0;
+    bit [31:0] back [$];
+    frame = {8'h02, 16'(BASE_DEGAMMA + 400), value[31:0], 16'h0, value[47:32]};
+    spi_lock();
+    stop = 0;
+    spi_cs_n = 0;
+    t0 = $realtime;
+    #50;
+    fork
+      for (int i = 0; i < 88; i++) sweep_bit(frame[87 - i], stop, miso);
+      begin
+        at_cycle(t0 + 8800, k);
+        rst_n_pulse(RST_N_LEAST_NS);
+      end
+    join
+    spi_mosi = 0;
+    #50;
+    spi_cs_n = 1;
+    #(CS_N_LEAST_NS);
+    delay_until(t_rst_n_rose + RST_N_LEAST_NS);
+    spi_unlock();
+    spi_read(16'(BASE_DEGAMMA + 400), 2, back);
+    seen = {back[1][15:0], back[0]};
+    landed = seen == value;
+    if (!landed && seen != held)
+      fail($sformatf("degamma 200 after rst_n in cycle %0d of its write reads %012h, neither %012h nor %012h",
+                     k, seen, value, held));
+    if (back[1][31:16] != 0) fail("degamma 200 reads bits above 47");
+    held = seen;
+    sweep_points++;
+  endtask
+
+  task automatic spi_sweeps();
+    bit [7:0] held;
+    bit [47:0] entry;
+    bit [31:0] back [$];
+    bit landed;
+    int first_landed;
+    int count;
+    reg_write(REG_TARGET_MIX, 32'h5A);
+    count = sweep_points;
+    for (int what = 0; what < 3; what++)
+      for (int k = -2; k <= 26; k++) spi_read_sweep(what, k);
+    held = 8'h5A;
+    for (int k = -3; k <= 12; k++) spi_write_sweep(k, 8'(8'h60 + k), held);
+    $display("resets: %0d sweep points on a register read and a register write (t=%0t)", sweep_points - count,
+             $realtime);
+
+    // A table write lands for rst_n in every cycle from some cycle after its request on, and in none before
+    spi_read(16'(BASE_DEGAMMA + 400), 2, back);
+    entry = {back[1][15:0], back[0]};
+    first_landed = 1000;
+    for (int k = -2; k <= 14; k++) begin
+      table_write_sweep(k, {16'(k), 32'hD1E0_0000 | 32'(k & 16'hFFFF)}, entry, landed);
+      if (landed && first_landed > k) first_landed = k;
+      if (!landed && first_landed < k)
+        fail($sformatf("table write lost to rst_n in cycle %0d after its request, landed in cycle %0d", k, first_landed));
+    end
+    if (first_landed > 14) fail("no table write landed with rst_n 14 cycles after its request");
+    $display("resets: table writes land with rst_n from cycle %0d after the request on (t=%0t)", first_landed, $realtime);
+    model.degamma_set[200] = 0;
+  endtask
+
+  // ---- Pixel and panel FIFOs
+
+  // A sweep field: VSYNC, the status read, checked lines, and unless what < 0 the swept line,
+  // whose first pixel meets a reset in the k-th clk cycle after it is driven, rst_n (what 0) or
+  // PIX_RESET (what 1)
+  task automatic pixel_sweep_field(int what, int k);
+    realtime t_line0;
+    realtime t_pixel;
+    string tag;
+    tag = what < 0 ? "sweep field" : $sformatf("field before %s in cycle %0d of line %0d", what == 0 ? "rst_n" : "PIX_RESET",
+                                             k, SWEEP_LINE);
+    @(negedge vid_clk);
+    t_line0 = $realtime + vid_period;
+    t_pixel = t_line0 + (SWEEP_LINE * fmt_h_total + fmt_h_start) * vid_period;
+    close_sweep_led(t_line0, "cut by the next field");
+    fork
+      for (int line = 0; line < SWEEP_LINE + (what >= 0); line++) send_line(line);
+      begin
+        delay_until(t_line0);
+        lmon.restart_link("the next field");
+      end
+      begin
+        delay_until(t_line0 + fmt_h_total / 4 * vid_period);
+        if (t_field_start < t_line0 - 1) fail($sformatf("%s: VSYNC at t=%0t not accepted", tag, t_line0));
+        sweep_led_from = t_line0;
+        sweep_led_needed = 1;
+        sweep_status(tag, what != 1);
+      end
+      if (what == 0) begin
+        at_cycle(t_pixel, k);
+        cur_ctx = null;
+        rst_n_pulse(RST_N_LEAST_NS);
+      end
+      if (what == 1) spi_write_at(REG_CONTROL, 32'h3, t_pixel + (k - PIX_RESET_CYCLES) * clk_period);
+      if (what == 1) begin
+        delay_until(t_pixel - 4 * clk_period);
+        pmon.suspend();
+        delay_until(t_pixel + (k - 0.5) * clk_period);
+        pix_held = 1;
+        cur_ctx = null;
+        sched.reset_pixel_path();
+      end
+    join
+    if (what == 0) begin
+      delay_until(t_rst_n_rose + RST_N_LEAST_NS);
+      sweep_release();
+    end else if (what == 1) begin
+      sweep_release();
+    end
+    if (what >= 0) sweep_points++;
+  endtask
+
+  // ---- LED link
+
+  // PIX_RESET in the k-th clk cycle after a VSYNC, against the first word of that field's LED
+  // transfer, which the pixel-path reset leaves running. The last field's transfer and the one
+  // before it run to their ends.
+  task automatic led_pix_sweep_field(int k, bit last);
+    realtime t_vsync;
+    if (last) begin
+      #(4200 * clk_period);
+      close_sweep_led($realtime, "run to its end", 512);
+    end
+    @(negedge vid_clk);
+    t_vsync = $realtime + $ceil(5800 / vid_period) * vid_period;
+    close_sweep_led(t_vsync, "cut by the next field");
+    fork
+      spi_write_at(REG_CONTROL, 32'h3, t_vsync + (k - PIX_RESET_CYCLES) * clk_period);
+      begin
+        delay_until(t_vsync + (k - 1.5) * clk_period);
+        pmon.suspend();
+        delay_until(t_vsync + (k - 0.5) * clk_period);
+        pix_held = 1;
+        sched.reset_pixel_path();
+        if (cur_ctx != null) begin
+          sweep_led_from = t_vsync;
+          sweep_led_needed = k >= LED_SURE_CYCLES;
+        end
+        if (lmon.trace)
+          $display("led: sweep field with PIX_RESET in cycle %0d, VSYNC at t=%0t %s", k, t_vsync,
+                   cur_ctx != null ? "taken" : "not taken");
+        cur_ctx = null;
+      end
+      begin
+        delay_until(t_vsync - vid_period / 2);
+        @(negedge vid_clk);
+        vid_vsync = 1;
+        on_vsync($realtime);
+        repeat (16) @(negedge vid_clk);
+        vid_vsync = 0;
+      end
+    join
+    sweep_release();
+    if (last) begin
+      #(4200 * clk_period);
+      close_sweep_led($realtime, "run to its end", 512);
+    end
+    sweep_points++;
+  endtask
+
+  // ---- MBIST
+
+  task automatic mbist_status(string tag, bit want_done);
+    bit [3:0] captured;
+    bit [63:0] out;
+    tap_ir(4'b1001, captured);
+    tap_dr(27, 64'h0, out);
+    if (out[0] != want_done || out[1] || out[26] || out[12:2] != 0)
+      fail($sformatf("%s: MBIST_STATUS %07h, expected DONE %0d and nothing else", tag, out[26:0], want_done));
+    tap_ir(4'b1000, captured);
+  endtask
+
+  // Start a run with MBIST_CTRL loaded, and stop it after March element 0
+  task automatic mbist_start_stop();
+    bit [63:0] out;
+    tap_dr(2, 64'h1, out);
+    tap_dr(2, 64'h2, out);
+  endtask
+
+  // rst_n in the k-th clk cycle after the start (at_done 0) or after the end of a stopped run,
+  // counted from the falling TCK edge in Update-DR, 300 ns after the start's shift begins
+  task automatic mbist_rst_n_sweep(bit at_done, int k);
+    realtime t_update;
+    bit [31:0] words [$];
+    string tag;
+    tag = $sformatf("rst_n in cycle %0d after MBIST %s", k, at_done ? "ends" : "starts");
+    t_update = $realtime + 100 + 300;
+    fork
+      begin
+        delay_until(t_update - 300);
+        mbist_start_stop();
+      end
+      begin
+        at_cycle(t_update, k + (at_done ? MBIST_STOPPED_CYCLES : 0));
+        zero_transfer_later({"blank transfer at the MBIST start before ", tag}, t_update,
+                            t_update + MBIST_START_CYCLES * clk_period, $realtime,
+                            at_done ? (MBIST_STOPPED_CYCLES + k - MBIST_START_CYCLES) / 8 - 1 : 0, at_done);
+        rst_n_pulse(RST_N_LEAST_NS);
+      end
+    join
+    delay_until(t_rst_n_rose + RST_N_LEAST_NS);
+    mbist_status(tag, 1'b0);
+    spi_read(REG_CONTROL, 2, words);
+    check_equal({tag, ": CONTROL"}, words[0], 3);
+    check_equal({tag, ": STATUS.MBIST_ACTIVE"}, words[1][4], 0);
+    delay_until(t_rst_n_rose + (4096 + lmon.RESET_START_CYCLES + 64) * clk_period);
+    sweep_points++;
+  endtask
+
+  // CONTROL = 1 (PIX_RESET alone) written in the k-th clk cycle after the start or the end of a
+  // stopped run. The end of the run sets both bits and wins over a write in the same cycle, so
+  // CONTROL reads 3 unless the write came later.
+  task automatic mbist_control_sweep(bit at_done, int k, output bit [31:0] control);
+    realtime t_update;
+    string tag;
+    tag = $sformatf("PIX_RESET written in cycle %0d after MBIST %s", k, at_done ? "ends" : "starts");
+    t_update = $realtime + 6000 + 300;
+    fork
+      spi_write_at(REG_CONTROL, 32'h1, t_update + (k + (at_done ? MBIST_STOPPED_CYCLES : 0) - REG_WRITE_CYCLES)
+                                       * clk_period);
+      begin
+        delay_until(t_update - 300);
+        mbist_start_stop();
+      end
+      begin
+        delay_until(t_update);
+        led_checks_pending++;
+        blank_check({"blank transfer at the MBIST start, ", tag}, t_update,
+                    t_update + MBIST_START_CYCLES * clk_period, lmon.link_epoch);
+      end
+    join
+    mbist_status(tag, 1'b1);
+    reg_read(REG_CONTROL, control);
+    if (!at_done) check_equal({tag, ": CONTROL"}, control, 3);
+    else if (control != 3 && control != 1) fail($sformatf("%s: CONTROL %0h", tag, control));
+    sweep_points++;
+  endtask
+
+  task automatic mbist_sweeps();
+    bit [3:0] captured;
+    bit [31:0] control;
+    int first_late;
+    int count;
+    count = sweep_points;
+    stop_video();
+    pmon.suspend();
+    close_field(1'b0);
+    pix_held = 1;
+    solver_held = 1;
+    tap_idle(2);
+    tap_ir(4'b1000, captured);
+    for (int k = -4; k <= 6; k++) mbist_rst_n_sweep(1'b0, k);
+    for (int k = -4; k <= 4; k++) mbist_rst_n_sweep(1'b1, k);
+    for (int k = -4; k <= 6; k++) mbist_control_sweep(1'b0, k, control);
+
+    // The write stands from some cycle after the end on, and loses to the end before it
+    first_late = 1000;
+    for (int k = -4; k <= 4; k++) begin
+      mbist_control_sweep(1'b1, k, control);
+      if (control == 1 && first_late > k) first_late = k;
+      if (control == 3 && first_late < k)
+        fail($sformatf("CONTROL written in cycle %0d after MBIST ends lost to the end, in cycle %0d it stood", k, first_late));
+    end
+    if (first_late > 4 || first_late < -3)
+      fail($sformatf("CONTROL writes stand from cycle %0d after the expected end of MBIST on", first_late));
+    $display("resets: %0d MBIST sweep points, CONTROL writes stand from cycle %0d after the end on (t=%0t)",
+             sweep_points - count, first_late, $realtime);
+  endtask
+
   task automatic test_resets();
     bit [31:0] words [$];
     bit [31:0] value;
+    int count;
     small_format();
     with_settings(0, 16'hFFFF, 0, 1000);
     pictures = '{101};
 
+    // Flops that no clock edge has reached yet, then a minimum rst_n from this random state. The
+    // simulator applies an asynchronous reset at its falling edge or at a clock edge, where the
+    // silicon holds the flops at the level. So rst_n and jtag_trst_n fall after time 0, spi_sclk
+    // and jtag_tck pulse once within them, and assertions wait until the synchronized resets are low.
+    $assertoff;
+    $display("resets: at power-up pnl_data %02h pnl_field %0d pnl_de/hsync/vsync %b%b%b led_clk %b led_data %h led_latch %b spi_miso %b",
+             pnl_data, pnl_field, pnl_de, pnl_hsync, pnl_vsync, led_clk, led_data, led_latch, spi_miso);
+    lmon.hold_link("power-up");
+    rst_n = 1;
+    jtag_trst_n = 1;
+    #0.5;
+    lmon.release_link();
+    fork
+      begin
+        #0.1;
+        jtag_trst_n = 0;
+        spi_sclk = 1;
+        jtag_tck = 1;
+        #1;
+        spi_sclk = 0;
+        jtag_tck = 0;
+        #(200);
+        $asserton;
+      end
+    join_none
+    chip_reset(RST_N_LEAST_NS);
+
     // DR-1: write on the first SCLK edge of the first frame 1 us after a minimum rst_n
-    chip_reset(1000);
     #(1000 - 40 * clk_period);
     reg_write(REG_TARGET_MIX, 32'h5A);
     reg_expect("TARGET_MIX written in the first frame after rst_n", REG_TARGET_MIX, 32'h5A, 32'hFF);
@@ -1899,23 +2449,15 @@ module tcon_tb;
     check_equal("TARGET_MIX after an aborted frame", words[0] & 32'hFF, 0);
     check_equal("DEFAULT_BL after an aborted frame", words[1] & 32'hFFFF, 32'h1234);
 
-    // Traffic, then rst_n at several phases of the clocks and of an LED transfer
-    bring_up();
-    wait_fields(4);
-    report_progress("resets, running");
-    for (int phase = 0; phase < 3; phase++) begin
-      @(field_started);
-      #(1500 * clk_period + phase * 2.9);
-      chip_reset(1000);
-      write_settings();
-      release_resets();
-      wait_fields(4);
-      report_progress($sformatf("resets, after rst_n at phase %0d", phase));
-    end
+    // SPI request and acknowledge against rst_n and spi_cs_n
+    spi_sweeps();
+    report_progress("resets, SPI sweeps");
 
-    // Each register reset alone, then both together
+    // Tables and video, then each register reset alone and both together, with the solver running
+    bring_up();
+    wait_fields(2);
     pixel_reset_pulse(32'h1, 2000);
-    wait_fields(4);
+    wait_fields(2);
     report_progress("resets, after PIX_RESET");
     @(field_started);
     #(1500 * clk_period);
@@ -1925,13 +2467,60 @@ module tcon_tb;
     reg_write(REG_CONTROL, 32'h0);
     solver_held = 0;
     reg_expect("CONTROL after SOLVER_RESET", REG_CONTROL, 32'h0, 32'h3);
-    wait_fields(4);
+    wait_fields(3);
     report_progress("resets, after SOLVER_RESET");
     pixel_reset_pulse(32'h3, 2000);
-    wait_fields(4);
-    #(9000 * clk_period);
+    wait_fields(3);
     check_status("resets");
+    check_flags("resets");
     report_progress("resets, after both");
+
+    // Sweep fields with the solver held. The pixel-FIFO word of the line's first pixel is written
+    // and read within 12 cycles, and its panel-FIFO word from cycle 20 to 48.
+    stop_video();
+    pmon.suspend();
+    close_field(1'b0);
+    pix_held = 1;
+    solver_held = 1;
+    reg_write(REG_CONTROL, 32'h3);
+    sched.reset_pixel_path();
+    sched.reset_solver($realtime);
+    fmt_h_total = 176;
+    fmt_v_start = 2;
+    fmt_active = SWEEP_LINE - 1;
+    sweep_release();
+    count = sweep_points;
+    for (int what = 0; what < 2; what++)
+      for (int k = -2; k <= 48; k++)
+        if (k <= 12 || k >= 20) pixel_sweep_field(what, k);
+    pixel_sweep_field(-1, 0);
+    reg_read(REG_FLAGS, value);
+    judge_flags("after the sweep fields", value);
+    $display("resets: %0d sweep points on the first pixel of a line (t=%0t)", sweep_points - count, $realtime);
+    report_progress("resets, pixel and panel FIFO sweeps");
+
+    // First word of an LED transfer against PIX_RESET, then against rst_n
+    pixel_reset_now();
+    count = sweep_points;
+    for (int k = -2; k <= 150; k++) led_pix_sweep_field(k, k == 150);
+    reg_read(REG_FLAGS, value);
+    judge_flags("after the LED sweep with PIX_RESET", value);
+    rst_n_pulse(RST_N_LEAST_NS);
+    for (int k = 1; k <= 170; k++) begin
+      at_cycle(t_rst_n_rose, k);
+      rst_n_pulse(RST_N_LEAST_NS);
+      sweep_points++;
+    end
+    #(5000 * clk_period);
+    reg_read(REG_FLAGS, value);
+    judge_flags("after the LED sweep with rst_n", value);
+    $display("resets: %0d sweep points on the first word of an LED transfer, %0d bits judged before the cuts (t=%0t)",
+             sweep_points - count, lmon.bits_before_cut, $realtime);
+    report_progress("resets, LED sweeps");
+
+    // MBIST start and end, last because the runs overwrite the tables
+    mbist_sweeps();
+    $display("resets: %0d sweep points in all", sweep_points);
   endtask
 
   // ------------------------------------------------------------------
