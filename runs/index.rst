@@ -150,12 +150,31 @@ beside this table.
      - 0 over real capacity (24 tracks on 19 edges over the adjusted one)
      - 0 (router and DRC deck)
      - 757,452
+   * - 17
+     - two MAC lanes, new outline (die 2468 um), to the GDS; slack, electrical, clocks: one pin
+       over its capacitance limit
+     - +0.981 (sign-off)
+     - 0
+     - +0.127 (sign-off, fast)
+     - 0 over real capacity (21 tracks on 15 edges over the adjusted one)
+     - 0 (router); DRC stopped early
+     - 724,579
+   * - 18
+     - run 17 with the ECO stage's limit margin, to the GDS; every layout check of the sign-off
+     - +0.981 (sign-off)
+     - 0
+     - +0.127 (sign-off, fast)
+     - as run 17
+     - 0 (router and DRC deck)
+     - 724,579
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
 "Run 11: video input hold guard", "Run 12: whole sign-off on the run 11 chip" and "Run 13: ECO
 stage on the routed database", "Run 14: make signoff from a clean checkout", "Run 15: SRAM
-clock lead at the tree" and "Run 16: make signoff from a clean checkout, final layout".
+clock lead at the tree" and "Run 16: make signoff from a clean checkout, final layout", "Run 16:
+answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netlist" and "Run 17:
+first layout with two MAC lanes", which also covers run 18.
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its power, slack and bench figures were last written on the run 15
