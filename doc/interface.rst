@@ -115,7 +115,7 @@ The chip has 60 signal pads. Inputs use ``sg13g2_IOPadIn`` (In in the table), ou
      - pnl_clk
      - Out16
      - E
-     - Panel code of the field's colour
+     - Panel code of the field's colour, 0 while ``pnl_de`` is low
      - Scan outputs of chains 0 to 7
    * - ``pnl_field``
      - out

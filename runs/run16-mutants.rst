@@ -28,11 +28,11 @@ specification would make it a requirement. With the mutant on, nine runs fail::
 Mutant 98 writes the staged window column ``next_column`` in every cycle, not only when a column
 word arrives. The four-lane solver stages row 0 of a column in phase 0 and shifts it into the
 window in phase 5, and the only cycles without a column word are phases 5 and 6, so the extra
-writes land after the shift unless a host coefficient access stalls the solver in phase 5. No run
-stalls it there next to a lit zone two rows up, and the mutant survives every run on the
-four-lane copy, as in the sign-off. The two-lane solver stages row 0 in phase 12 and shifts it in
-phase 11 of the next zone, and phase 1 carries no column word, so the mutant clears that row in
-every zone. The workload, fifo, overrun and dim runs then fail on the two-lane copy::
+writes come with the shift or after it, unless a host coefficient access stalls the solver in
+phase 5. No run stalls it there next to a lit zone two rows up, and the mutant survives every
+run on the four-lane copy, as in the sign-off. The two-lane solver stages row 0 in phase 12 and
+shifts it in phase 11 of the next zone, and phase 1 carries no column word, so the mutant clears
+that row in every zone. The workload, fifo, overrun and dim runs then fail on the two-lane copy::
 
     ERROR panel: field 3 colour 0 line 6 pixel 41: code 181, model 182 (input 503838, solution)
 

@@ -2056,7 +2056,7 @@ module tcon_tb;
   endtask
 
   // Write TARGET_MIX and raise spi_cs_n in the k-th clk cycle after rising SCLK edge 56, the last
-  // edge of the word: the word stands if that edge came first
+  // edge of the word. The word stands if that edge came first.
   task automatic spi_write_sweep(int k, bit [7:0] value, inout bit [7:0] held);
     bit [55:0] frame;
     bit stop;
