@@ -1,21 +1,21 @@
 name,figure,value
-tcon,bench_cycles,207603
-tcon,bench_mac_lanes,4
-tcon,bench_solve_cycles,7229
-tcon,bench_window_end_ns,1.59078e+06
-tcon,bench_window_start_ns,1.54158e+06
-tcon,cell_area_um2,757367
-tcon,core_area_um2,3.11392e+06
-tcon,die_area_um2,6.17026e+06
-tcon,excepted_endpoints,3390
+tcon,bench_cycles,250610
+tcon,bench_mac_lanes,2
+tcon,bench_solve_cycles,13352
+tcon,bench_window_end_ns,1.90523e+06
+tcon,bench_window_start_ns,1.85603e+06
+tcon,cell_area_um2,724579
+tcon,core_area_um2,3.05784e+06
+tcon,die_area_um2,6.09102e+06
+tcon,excepted_endpoints,3396
 tcon,exceptions,22
-tcon,hold_slack_ns,0.113882
+tcon,hold_slack_ns,0.127176
 tcon,max_delays_ns,114.332
 tcon,multicycles,11
 tcon,period_ns,8.333
-tcon,power_mw,74.7691
-tcon,setup_slack_ns,0.79724
-tcon,solve_rate,0.0595703
-tcon,synth_cells,41760
-tcon,timed_endpoints,85435
-tcon,wire_length_um,2.9094e+06
+tcon,power_mw,74.6948
+tcon,setup_slack_ns,0.980833
+tcon,solve_rate,0.0390625
+tcon,synth_cells,38970
+tcon,timed_endpoints,83424
+tcon,wire_length_um,2.71159e+06
