@@ -6,14 +6,14 @@ Wulfenite-TCON is a field-sequential LCD controller with local dimming in IHP SG
 24-bit video on a forwarded pixel clock of up to 75 MHz, sends the panel one colour field at a
 time on a forwarded copy of that clock, and drives the 16 x 8-zone LED backlight over a four-lane
 serial link. A host loads its tables over SPI, and a tester runs memory BIST and scan through a
-JTAG TAP. The die is 2,484 um square with 80 pads, 20 on each side. The core runs at 120 MHz
-from ``clk``.
+JTAG TAP. The die is 2,468 um square with 80 pads, 20 on each side, around a core of
+1,747.2 x 1,750.14 um. The core runs at 120 MHz from ``clk``, and its backlight solver has two MAC
+lanes, which take 13 cycles a zone.
 
 These notes are for you if you design the board or the package, or integrate the chip. The
 pins, registers and SPI frame are defined in the interface specification, and the design in the
-specification. Figures taken from a layout name the run that made them. They come from run 16,
-the last complete sign-off run, which had four solver lanes. The solver is being changed to two
-lanes and the layout will be redone, so every such figure will be refreshed from the final run.
+specification. Figures taken from a layout name the run that made them. They come from run 18,
+the final layout with two solver lanes, unless a section names another run.
 
 
 Pads
@@ -21,9 +21,9 @@ Pads
 
 The chip has 60 signal pads, 12 core supply pads (6 VDD, 6 VSS) and 8 I/O supply pads
 (4 IOVDD, 4 IOVSS). Each pad cell has a 70 x 70 um bond pad outside it. The pad script spreads
-the 20 pads of each side evenly, so the bond pads stand on a 91 um pitch. In run 16 the centre of
-pad n of a side lies 371 + 91 (n - 1) um from the west or south die edge along that side, and
-105 um inside the die edge.
+the 20 pads of each side evenly, so the bond pads stand on a 90 um pitch. In the routed DEF of
+run 18 the centre of pad n of a side lies 370 + 90 (n - 1) um from the west or south die edge
+along that side, and 105 um inside the die edge.
 
 Pads are numbered along each side in the order of the pad script: the north and south sides from
 west to east, the east and west sides from south to north. N1 is therefore the westmost pad of
@@ -732,44 +732,44 @@ mode at the three corners, with 0.25 ns of setup and 0.05 ns of hold uncertainty
      - Pins
      - Clock and edge
      - Board's part (max)
-     - Worst slack at the pins, setup (slow) / hold (fast), run 16
+     - Worst slack at the pins, setup (slow) / hold (fast), run 18
    * - Video in
      - ``vid_data``, ``vid_de``, ``vid_hsync``, ``vid_vsync``
      - ``vid_clk`` rising, 13.333 ns
      - 5.3 ns after the edge
-     - 4.759 ns / 0.220 ns
+     - 4.546 ns / 0.330 ns
    * - Panel out
      - ``pnl_data``, ``pnl_field``, ``pnl_de``, ``pnl_hsync``, ``pnl_vsync``
      - ``pnl_clk`` rising, 13.333 ns
      - 6.7 ns before the edge
-     - 1.299 ns / 0.315 ns
+     - 1.724 ns / 0.460 ns
    * - LED link
      - ``led_data``, ``led_latch``
      - ``led_clk`` rising, 66.664 ns
      - 30 ns before the edge
-     - 3.094 ns (fast) / 31.72 ns (slow)
+     - 3.132 ns (fast) / 31.56 ns (slow)
    * - SPI in
      - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk`` rising, 100 ns
      - 45 ns after the edge
-     - 50.26 ns / 0.237 ns (``spi_mosi``)
+     - 49.80 ns / 0.354 ns (``spi_mosi``)
    * - SPI out
      - ``spi_miso``
      - ``spi_sclk`` rising, 100 ns
      - 45 ns before the edge
-     - 46.55 ns / 2.686 ns
+     - 46.23 ns / 2.758 ns
    * - JTAG in
      - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
      - ``jtag_tck`` falling, 50 ns
      - 20 ns after the edge
-     - 3.128 ns (``jtag_tms``) / met
+     - 0.981 ns (``jtag_trst_n``, recovery) / met
    * - JTAG out
      - ``jtag_tdo``
      - ``jtag_tck`` falling, 50 ns
      - 20 ns before the edge
-     - 22.34 ns / 2.767 ns
+     - 22.54 ns / 2.714 ns
 
-The slacks come from the sign-off's timing of run 16 at the slow (setup) and fast (hold) corners
+The slacks come from the sign-off's timing of run 18 at the slow (setup) and fast (hold) corners
 in the functional mode. Where a corner is named in the cell, that corner was the worse one. The
 MBIST and TAP modes give the same port slacks. The JTAG input hold is met but has no figure of its
 own in the sign-off's report.
@@ -784,7 +784,7 @@ timing limits.
 registers, so the panel data and ``pnl_clk`` leave together. The budgets leave the board 6.7 ns of
 the 13.333 ns period for trace skew and the panel's setup, and 0 ns for its hold. Route
 ``pnl_clk`` and the 13 panel outputs as one group, because the margin for the panel's hold was
-0.315 ns at the fast corner in run 16. The panel timing signals follow the input by 28 ``vid_clk``
+0.460 ns at the fast corner in run 18. The panel timing signals follow the input by 28 ``vid_clk``
 cycles from the input register to the panel output register. While the pixel path is in reset the
 panel outputs other than ``pnl_clk`` are held low.
 
@@ -799,7 +799,7 @@ rising edge.
 **SPI.** The port is a mode 0 slave at up to 10 MHz. The chip samples ``spi_mosi`` on the rising
 SCLK edge, and the host changes it on the falling edge. ``spi_miso`` changes on the rising SCLK edge
 at which the host samples the bit before, so the host samples each bit a full SCLK period after
-it changed. At the fast corner of run 16 ``spi_miso`` changed no earlier than 2.686 ns after the
+it changed. At the fast corner of run 18 ``spi_miso`` changed no earlier than 2.758 ns after the
 rising SCLK edge at the pins. A read has eight dummy SCLK cycles after the 16-bit address (rising
 edges 25 to 32), and the chip launches bit b of data word w on rising edge 32 + 32w + (31 - b).
 ``spi_miso`` is always driven and is 0 when it carries no read data, so give the chip a MISO line
@@ -807,12 +807,14 @@ of its own. Keep ``spi_cs_n`` high for at least one SCLK period (100 ns) between
 
 **JTAG.** TCK runs at up to 20 MHz. The chip samples ``jtag_tms`` and ``jtag_tdi`` on the rising
 TCK edge, and the host changes them on the falling edge, within 20 ns of it. That leaves the chip
-5 ns, of which run 16 kept 3.128 ns at the slow corner. ``jtag_tdo`` changes on the falling TCK edge
-and is sampled by the host on the next falling edge, a full TCK period later. The 20 ns output
-budget counts against that edge. A device after the chip would sample TDO on the rising edge,
-half a period too early, and ``jtag_tdo`` is never tri-stated, so the chip must be the last device
-of the board's JTAG chain, with its TDO going straight to the host. ``jtag_tdo`` carries meaning only
-in Shift-IR and Shift-DR.
+5 ns, of which run 18 kept 3.158 ns on ``jtag_tms`` and ``jtag_tdi`` at the slow corner. The
+release of ``jtag_trst_n`` is timed against the same 5 ns and kept 0.981 ns of recovery slack at
+the TAP's flops. ``jtag_tdo`` changes on the falling TCK edge and is sampled by the host on the
+next falling edge, a full TCK period later. The 20 ns output budget counts against that edge. A
+device after the chip would sample TDO on the rising edge, half a period too early, and
+``jtag_tdo`` is never tri-stated, so the chip must be the last device of the board's JTAG chain,
+with its TDO going straight to the host. ``jtag_tdo`` carries meaning only in Shift-IR and
+Shift-DR.
 
 **Reset and test mode.** ``rst_n`` is asserted asynchronously and released through a synchronizer
 in each clock domain. Its path into the synchronizers is bounded by one ``clk`` period (8.333 ns)
@@ -917,7 +919,7 @@ Power was simulated at the typical corner (1.20 V, 25 C) with the activity of tw
 runs. MBIST, with March C- on all 11 macros at once, is the heavier workload, so the sign-off's
 power and IR checks run on it.
 
-.. list-table:: Power at the typical corner (run 16)
+.. list-table:: Power at the typical corner (run 18)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -926,19 +928,19 @@ power and IR checks run on it.
      - Functional
      - Source
    * - Total power
-     - 74.77 mW
-     - 42.69 mW
+     - 74.69 mW
+     - 44.81 mW
      - sign-off power check
    * - Macros
-     - 37.13 mW
-     - 2.73 mW
+     - 37.12 mW
+     - 2.74 mW
      - sign-off power check
    * - Clock network
-     - 7.67 mW
-     - 8.33 mW
+     - 7.74 mW
+     - 8.88 mW
      - sign-off power check
    * - Pad cells
-     - 10.64 mW
+     - 10.63 mW
      - 9.82 mW
      - sign-off power check
    * - Window
@@ -953,7 +955,7 @@ and 180 fields/s they are idle for most of each field.
 The static IR drop is limited to 2% of the supply at 1.25 times the power of the heavier workload,
 which is 1.6% at the simulated power.
 
-.. list-table:: Static IR drop (run 16)
+.. list-table:: Static IR drop (run 18)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -962,24 +964,24 @@ which is 1.6% at the simulated power.
      - Share of 1.20 V
      - Source
    * - MBIST, VDD
-     - 4.30 mV
-     - 0.359%
+     - 4.42 mV
+     - 0.368%
      - sign-off ir check
    * - MBIST, VSS
-     - 3.63 mV
-     - 0.302%
+     - 3.50 mV
+     - 0.292%
      - sign-off ir check
    * - MBIST at 1.25 times its power, VDD
-     - 5.38 mV
-     - 0.448% (limit 2%)
+     - 5.52 mV
+     - 0.460% (limit 2%)
      - IR script
    * - Functional, VDD
-     - 2.51 mV
-     - 0.209%
+     - 2.71 mV
+     - 0.226%
      - sign-off ir check
    * - Functional, VSS
-     - 2.21 mV
-     - 0.184%
+     - 2.11 mV
+     - 0.176%
      - sign-off ir check
 
 The core grid is fed from the 12 core supply pads through a core ring and a grid on TopMetal1 and
@@ -1042,12 +1044,12 @@ Scan chains
 The table is written by ``scripts/chain_table.py`` from the chain report of the layout flow
 (``scan_chains.rpt``) and the routed netlist, which the script traces from each scan-out pad back
 to its scan-in pad. Rerun it on the final layout with ``--run`` naming that run and ``--into`` this
-file. Run 16 has 5,679 scan flops and 20 lockup latches, with chains of 708 to 711 flops.
+file. Run 18 has 5,553 scan flops and 21 lockup latches, with chains of 693 to 695 flops.
 
 .. chain table begin
-.. Written by scripts/chain_table.py from the chain report and routed netlist of run 16.
+.. Written by scripts/chain_table.py from the chain report and routed netlist of run 18.
 
-.. list-table:: Scan chains (run 16)
+.. list-table:: Scan chains (run 18)
    :header-rows: 1
    :widths: 7 14 14 8 30 27
 
@@ -1060,50 +1062,50 @@ file. Run 16 has 5,679 scan flops and 20 lockup latches, with chains of 708 to 7
    * - 0
      - ``vid_data[0]`` (W6)
      - ``pnl_data[0]`` (E2)
-     - 709
-     - vid_clk (151), spi_sclk (31), clk (526), vid_clk (1)
+     - 694
+     - vid_clk (143), spi_sclk (38), clk (512), vid_clk (1)
      - ``scan_lockup_0_0`` (vid_clk to spi_sclk), ``scan_lockup_0_1`` (spi_sclk to clk), ``scan_lockup_0_2`` (clk to vid_clk)
    * - 1
      - ``vid_data[1]`` (W7)
      - ``pnl_data[1]`` (E4)
-     - 710
-     - vid_clk (134), spi_sclk (74), clk (501), vid_clk (1)
+     - 694
+     - vid_clk (145), spi_sclk (63), clk (485), vid_clk (1)
      - ``scan_lockup_1_0`` (vid_clk to spi_sclk), ``scan_lockup_1_1`` (spi_sclk to clk), ``scan_lockup_1_2`` (clk to vid_clk)
    * - 2
      - ``vid_data[2]`` (W8)
      - ``pnl_data[2]`` (E5)
-     - 711
-     - vid_clk (34), spi_sclk (3), clk (673), vid_clk (1)
+     - 694
+     - vid_clk (37), spi_sclk (9), clk (647), vid_clk (1)
      - ``scan_lockup_2_0`` (vid_clk to spi_sclk), ``scan_lockup_2_1`` (spi_sclk to clk), ``scan_lockup_2_2`` (clk to vid_clk)
    * - 3
      - ``vid_data[3]`` (W10)
      - ``pnl_data[3]`` (E7)
-     - 708
-     - vid_clk (43), spi_sclk (32), clk (632), vid_clk (1)
+     - 695
+     - vid_clk (21), spi_sclk (22), clk (651), vid_clk (1)
      - ``scan_lockup_3_0`` (vid_clk to spi_sclk), ``scan_lockup_3_1`` (spi_sclk to clk), ``scan_lockup_3_2`` (clk to vid_clk)
    * - 4
      - ``vid_data[4]`` (W11)
      - ``pnl_data[4]`` (E8)
-     - 711
-     - vid_clk (38), clk (672), vid_clk (1)
-     - ``scan_lockup_4_0`` (vid_clk to clk), ``scan_lockup_4_1`` (clk to vid_clk)
+     - 693
+     - vid_clk (54), spi_sclk (8), clk (630), vid_clk (1)
+     - ``scan_lockup_4_0`` (vid_clk to spi_sclk), ``scan_lockup_4_1`` (spi_sclk to clk), ``scan_lockup_4_2`` (clk to vid_clk)
    * - 5
      - ``vid_data[5]`` (W12)
      - ``pnl_data[5]`` (E10)
-     - 710
-     - vid_clk (1), clk (708), vid_clk (1)
+     - 694
+     - vid_clk (1), clk (692), vid_clk (1)
      - ``scan_lockup_5_0`` (vid_clk to clk), ``scan_lockup_5_1`` (clk to vid_clk)
    * - 6
      - ``vid_data[6]`` (W14)
      - ``pnl_data[6]`` (E11)
-     - 710
-     - vid_clk (1), clk (708), vid_clk (1)
+     - 694
+     - vid_clk (1), clk (692), vid_clk (1)
      - ``scan_lockup_6_0`` (vid_clk to clk), ``scan_lockup_6_1`` (clk to vid_clk)
    * - 7
      - ``vid_data[7]`` (W15)
      - ``pnl_data[7]`` (E13)
-     - 710
-     - vid_clk (1), clk (708), vid_clk (1)
+     - 695
+     - vid_clk (1), clk (693), vid_clk (1)
      - ``scan_lockup_7_0`` (vid_clk to clk), ``scan_lockup_7_1`` (clk to vid_clk)
 
 .. chain table end
@@ -1177,7 +1179,7 @@ the chains cross between the three domains through their lockup latches.
 The constraints give the tester 16 ns after the rising edge to bring the scan inputs and scan
 enable, and 16 ns before the next rising edge to strobe the scan outputs. A chain of L flops
 shows its first scan-in bit at its scan-out pad after L rising edges, so each load and unload
-takes 711 cycles (28.4 us) with the chains of run 16.
+takes 695 cycles (27.8 us) with the chains of run 18.
 
 For capture, set ``vid_de`` low, pulse the clocks one domain at a time, as the specification sets
 so that the crossings between domains keep their functional bounds, and raise ``vid_de`` again for
@@ -1304,10 +1306,10 @@ SPI are dropped (reads return 0). Register access over SPI keeps working.
 FAIL, FAIL_ADDR, FAIL_MACRO and ANY_FAIL read 0 while DONE is 0. DONE and the fail fields hold
 until the next start and stay stable while the TAP captures them. ``jtag_trst_n`` low during a run
 stops it at the next element boundary, a TAP reset through TMS leaves it running, and ``rst_n``
-aborts it and clears the status. In the simulation of run 16's routed netlist a clean run read
+aborts it and clears the status. In the simulation of run 18's routed netlist a clean run read
 DONE at the first poll 46.7 us after START, with FAIL at 0, and a stuck cell placed in each macro
-in turn set that macro's FAIL bit and address (see the run record "Run 16: MBIST and scan shift on
-the routed netlist").
+in turn set that macro's FAIL bit and address (see the run record "Run 18: MBIST and scan shift on
+the final netlist").
 
 
 Hand-off views
@@ -1361,8 +1363,10 @@ for slow and 12% lower for fast, which are the sign-off's maximum and minimum RC
 resistances are taken from the technology LEF. The timing views come from the functional
 constraints, and the LEF abstract blocks every layer in use over the die.
 
-The views were last written from a copy of run 16's layout. Timed once with its own slow SPEF and
-functional SDC, that layout gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner,
+The views have not been written from run 18's layout. They were last written from a copy of
+run 16's layout, so the last column of the table and the figures below are run 16's, and you must
+run ``make views`` on the final layout before you hand them on. Timed once with its own slow SPEF
+and functional SDC, run 16's layout gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner,
 against +0.797 ns and +0.399 ns in the sign-off. The extraction of the views found 2.4% more
 capacitance on the signal nets than the sign-off's extraction (433.4 pF against 423.3 pF at the
 typical corner), and it also covers the 60 short nets from each bond pad to its pad cell, which
@@ -1372,14 +1376,12 @@ the sign-off's leaves out.
 Known limits
 ============
 
-* The chip is not signed off. Run 16 ended SIGNOFF OPEN on the routing check's top-layer rule,
-  which counts the bond pads' TopMetal2 pins, and the figures here come from its four-lane
-  layout.
+* The release status is given in the README, section Status.
 * The gate-level MBIST and scan simulations run without delays. Scan capture and the hold margins
   of the lockup latches are held by the sign-off's shift and capture modes, not simulated.
 * The constraints count the SPI input budget of 45 ns from the rising SCLK edge, while a mode 0
-  host changes ``spi_mosi`` at the falling edge, 50 ns after it. Run 16 had 50.26 ns of setup slack
-  on ``spi_mosi``, so the chip still takes data that is valid at the pins 45 ns after the falling
+  host changes ``spi_mosi`` at the falling edge, 50 ns after it. Run 18 had 49.80 ns of setup slack
+  on ``spi_mosi``, so the chip still takes data that is valid at the pins 44.8 ns after the falling
   edge, but the budget does not describe such a host.
 * The Liberty views leave out path exceptions with ``-through`` or ``-to``, so they can be tighter
   than the chip.

@@ -174,7 +174,8 @@ Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM
 stage on the routed database", "Run 14: make signoff from a clean checkout", "Run 15: SRAM
 clock lead at the tree" and "Run 16: make signoff from a clean checkout, final layout", "Run 16:
 answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netlist" and "Run 17:
-first layout with two MAC lanes", which also covers run 18.
+first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST and scan shift on
+the final netlist".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its power, slack and bench figures were last written on the run 15
