@@ -54,11 +54,23 @@ endef
 equivalence: $(SYNTH_NETLIST)
 	$(call prove_netlist,$(SYNTH_NETLIST),$(realpath $(SYNTH_DIR))/eqcheck)
 
-# Prove the placed netlist, with its scan chains
+# Prove the placed netlist, with its scan chains, in two steps: the synthesized netlist against
+# the RTL, then the placed netlist against the synthesized one. Both claims are one way with test
+# mode low, so together they prove the placed netlist against the RTL. The direct proof of the
+# two-lane placed netlist against the RTL left 13 bits of the solver's target multiplier
+# undecided after an hour, while the two steps take under a minute.
 PLACED_NETLIST ?= $(BUILD)/tcon/placed.v
 
 equivalence-placed: $(SYNTH_NETLIST)
-	$(call prove_netlist,$(PLACED_NETLIST),$(realpath $(SYNTH_DIR))/eqcheck_placed)
+	$(call prove_netlist,$(SYNTH_NETLIST),$(realpath $(SYNTH_DIR))/eqcheck)
+	rm -rf $(SYNTH_DIR)/eqcheck_placed
+	mkdir -p $(SYNTH_DIR)/eqcheck_placed/in
+	cp $(SYNTH_NETLIST) $(SYNTH_DIR)/eqcheck_placed/in/synth.v
+	cp $(PLACED_NETLIST) $(SYNTH_DIR)/eqcheck_placed/in/tcon_chip.v
+	cp $(realpath $(SYNTH_DIR))/eqcheck/in/sg13g2_io_logic.lib $(SYNTH_DIR)/eqcheck_placed/in/
+	sed -e 's|\$$PDK_ROOT|$(PDK_ROOT)|g' -e 's|\$$THREADS|$(THREADS)|g' tools/eqcheck_gates.yml \
+	  > $(SYNTH_DIR)/eqcheck_placed/job.yml
+	cd $(realpath $(SYNTH_DIR))/eqcheck_placed && $(EQCHECK) --config job.yml
 
 # Fail early when one of the tools is missing
 .PHONY: tools-present
