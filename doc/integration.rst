@@ -1332,29 +1332,29 @@ session also writes the abstract, the netlist and the constraints. None of the v
    * - GDS with seal ring and fill
      - ``views``
      - ``tcon_chip.gds``
-     - run 16
+     - run 19
    * - LEF abstract
      - ``views``
      - ``tcon_chip.lef``
-     - run 16
+     - run 19
    * - Liberty, slow and fast
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.lib``, ``tcon_chip_fast_1p32V_m40C.lib``
-     - run 16
+     - run 19
    * - Netlist
      - ``views``
      - ``tcon_chip.v``
-     - run 16
+     - run 19
    * - SPEF, three corners
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.spef``, ``tcon_chip_typ_1p20V_25C.spef``,
        ``tcon_chip_fast_1p32V_m40C.spef``
-     - run 16
+     - run 19
    * - SDC, five modes
      - ``views``
      - ``tcon_chip_func.sdc``, ``tcon_chip_mbist.sdc``, ``tcon_chip_tap.sdc``,
        ``tcon_chip_shift.sdc``, ``tcon_chip_capture.sdc``
-     - run 16
+     - run 19
 
 Each SDC holds one mode's constraints written out flat for the routed chip, with propagated
 clocks, so it needs none of the project's constraint files. The parasitics are extracted with the
@@ -1363,13 +1363,12 @@ for slow and 12% lower for fast, which are the sign-off's maximum and minimum RC
 resistances are taken from the technology LEF. The timing views come from the functional
 constraints, and the LEF abstract blocks every layer in use over the die.
 
-The views have not been written from run 18's layout. They were last written from a copy of
-run 16's layout, so the last column of the table and the figures below are run 16's, and you must
-run ``make views`` on the final layout before you hand them on. Timed once with its own slow SPEF
-and functional SDC, run 16's layout gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner,
-against +0.797 ns and +0.399 ns in the sign-off. The extraction of the views found 2.4% more
-capacitance on the signal nets than the sign-off's extraction (433.4 pF against 423.3 pF at the
-typical corner), and it also covers the 60 short nets from each bond pad to its pad cell, which
+The views were written by ``make signoff`` of run 19 from a clean checkout, whose routed layout is
+byte for byte that of run 18, in 13 files and about one minute. The timing of the views against
+the sign-off was compared once, on run 16's layout: with its own slow SPEF and functional SDC it
+gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner, against +0.797 ns and
++0.399 ns in the sign-off. The extraction of the views found 2.4% more capacitance on the signal
+nets than the sign-off's extraction there (433.4 pF against 423.3 pF at the typical corner), and it also covers the 60 short nets from each bond pad to its pad cell, which
 the sign-off's leaves out.
 
 

@@ -167,6 +167,23 @@ beside this table.
      - as run 17
      - 0 (router and DRC deck)
      - 724,579
+   * - 19
+     - make signoff from a clean checkout (commit 56a3e00): SIGNOFF PASS, own checks 10 of 10,
+       bad-input cases 16 of 16
+     - +0.981 (sign-off)
+     - 0
+     - +0.127 (sign-off, fast)
+     - as run 17
+     - 0 (router and DRC deck)
+     - 724,579
+   * - 20
+     - release run on run 19's build: SIGNOFF PASS
+     - +0.981 (sign-off)
+     - 0
+     - +0.127 (sign-off, fast)
+     - as run 17
+     - 0 (DRC deck without the kit's extra rules)
+     - 724,579
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -175,9 +192,9 @@ stage on the routed database", "Run 14: make signoff from a clean checkout", "Ru
 clock lead at the tree" and "Run 16: make signoff from a clean checkout, final layout", "Run 16:
 answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netlist" and "Run 17:
 first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST and scan shift on
-the final netlist".
+the final netlist", and "Runs 19 and 20: clean checkout, sign-off and release".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
-later runs to it within 2%. Its power, slack and bench figures were last written on the run 15
-layout (power from the MBIST run, ``--only power,slack,electrical,clocks`` and ``--only bench``),
-the others by the whole run of run 12.
+later runs to it within 2%. It was last written on run 18's layout, in two runs (``--only
+size,placement,routing,slack,exceptions,constrained`` and ``--only bench,power,goals``), and
+runs 19 and 20 passed the record check against it.
