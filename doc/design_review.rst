@@ -5,9 +5,10 @@ Design review
 The plan was read against the customer's requirements, with its budgets, pin counts, floorplan
 sizes and hazards recomputed by arithmetic, first in full (DR-1 to DR-33) and then once more
 after the fixes (R2-1 to R2-4). The solver's change from four MAC lanes to two, with its
-13-cycle zone schedule and the longer least field period, was read the same way before its RTL
-was written (R4-1 to R4-7), from the requirements and the changed sections of the
-specification only. Each row gives the failing case, its severity, the fix now in the
+13-cycle zone schedule and the longer least field period, was read the same way (R4-1 to R4-7),
+from the requirements and the changed sections of the specification only. The RTL was written
+while that review ran and committed after its findings were in the specification; none of them
+called for a change to it. Each row gives the failing case, its severity, the fix now in the
 specification and the testbench run (by its ``+test=`` name) or flow check that covers it, and
 *open* marks a case that nothing covers yet.
 
