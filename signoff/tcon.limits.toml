@@ -106,11 +106,11 @@ name = ["*"]
 modes = ["func", "mbist", "tap", "shift", "capture"]
 load_ff = 10000.0
 
-# outline set at RTL freeze from 56% core utilization (die 2484 um
-# square); it never grows
+# outline set at RTL freeze from 56% core utilization with two MAC
+# lanes (die 2468 um square); it never grows
 [[goal]]
 figure = "die_area_um2"
-max = 6170256.0
+max = 6091024.0
 
 # solver throughput: at most ceil(25/N) cycles a zone over 8 sweeps of
 # 128 zones, plus 64 cycles of pipeline fill; (24 + N) / N equals
