@@ -24,7 +24,7 @@ synth-inputs:
 	@sha256sum tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc) > $(SYNTH_STAMP).new
 	@cmp -s $(SYNTH_STAMP).new $(SYNTH_STAMP) && rm $(SYNTH_STAMP).new || mv $(SYNTH_STAMP).new $(SYNTH_STAMP)
 
-$(SYNTH_STAMP): synth-inputs
+$(SYNTH_STAMP): synth-inputs ;
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
