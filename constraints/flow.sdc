@@ -30,6 +30,12 @@ foreach clock {clk vid_clk spi_sclk} {
   set_output_delay -clock $clock -min 0.0 -add_delay [get_ports {pnl_data[*]}]
 }
 
+# Add the SPI inputs' hold on the rising SCLK edge
+# In function they are launched on the falling edge, half a period from the rising one, but in
+# shift and capture the tester drives them against the rising edge, and their receive logic stands
+# at the pads behind the whole spi_sclk tree.
+set_input_delay -clock spi_sclk -min 0.0 -add_delay [get_ports {spi_cs_n spi_mosi}]
+
 source [file join $constraint_dir crossings.sdc]
 
 # Bound the test-only paths by the shift timing

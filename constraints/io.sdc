@@ -52,10 +52,22 @@ set led_out [get_ports {led_data[*] led_latch}]
 set_output_delay {*}[at_mean_arrival led_clk] -max $led_out_ns $led_out
 set_output_delay {*}[at_mean_arrival led_clk] -min 0.0 $led_out
 
-# SPI; the host samples MISO one full period after it changes
+# SPI, a mode 0 slave
+# The host changes spi_mosi on the falling SCLK edge and the chip samples it on the next rising one,
+# so in function, MBIST and TAP the 45 ns budget counts from the falling edge and leaves 5 ns to the
+# rising edge. A mode 0 host drives spi_cs_n like its data: it falls half a period before the first
+# rising edge and rises half a period after the last one, both at the host's falling-edge time, so
+# it is timed from the falling edge as well (recovery against the first rising edge, removal against
+# the last). In shift and capture the tester drives both against the rising edge, as it drives every
+# input there. The host samples MISO one full period after it changes on the rising edge.
 set spi_in [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -max $spi_ns $spi_in
-set_input_delay -clock spi_sclk -min 0.0 $spi_in
+if {!$test_timing} {
+  set_input_delay -clock spi_sclk -clock_fall -max $spi_ns $spi_in
+  set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_in
+} else {
+  set_input_delay -clock spi_sclk -max $spi_ns $spi_in
+  set_input_delay -clock spi_sclk -min 0.0 $spi_in
+}
 set_output_delay -clock spi_sclk -max $spi_ns [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 

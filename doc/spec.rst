@@ -1021,7 +1021,7 @@ them, and are not rotated by 90 degrees.
      - MX
      - north
    * - 3
-     - panel, recip, field
+     - field, recip, panel
      - 1,437.92
      - R0
      - south
@@ -1034,7 +1034,17 @@ them, and are not rotated by 90 degrees.
 The solver band (MAC lanes, neighbour window, ``zone_stats``, registers, TAP, MBIST) lies between
 rows 1 and 2, and the pixel band (``pix_fifo``, ``degamma``, ``backlight``, ``compensate``,
 ``pnl_out``) between rows 3 and 4, so each band is faced by its memories from both sides. The
-pixel band runs from the video pads in the south-west to the panel pads in the east. Rows 2 and 3
+pixel band runs from the video pads in the south-west to the panel pads in the east, so the panel
+RAM stands at the east end of row 3, with the recip RAM of ``compensate`` beside it and the field
+RAM at the west end. The 13 panel output registers, and the scan multiplexers of ``pnl_data``, are
+placed at the core's east edge level with their pads.
+
+**SPI receive logic.** ``spi_mosi`` and ``spi_cs_n`` are valid 45 ns after the falling SCLK edge,
+which leaves 5 ns to the rising edge for the pad, the wire and the logic ahead of the shift,
+command and address registers. Every ``spi_sclk`` register and the logic that feeds only them
+(about 480 cells) is therefore fenced in the north channel next to the SPI pads, sized for 50%
+of its rows. The ``clk`` side of the port is placed freely, since it meets that logic only through
+the request and acknowledge crossing. Rows 2 and 3
 form a double row with no pin edge inside it, and nets between the bands pass through the
 channels at its ends, sized from the nets that cross. Rows 1 and 4 stand 60 um inside the core
 edge, so that the nets of the north and south pads reach their logic under no macro, and each

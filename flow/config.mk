@@ -51,6 +51,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_insert.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# The panel RAM at the east end of its row, by the panel pads (1), or at the west end (0)
+export TCON_PANEL_EAST ?= 1
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
@@ -61,6 +63,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TCON_SCAN_CHAINS = 8
+# The SPI receive logic is fenced at its pads, and the panel output registers are fixed at the
+# core's east edge by theirs, ahead of the first placement, which the scan stitching makes.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_regions.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/constraints.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/constraints.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/constraints.tcl

@@ -103,12 +103,21 @@ lappend macros [put_macro u_iter_ram1 $column2 $row2_y MX]
 lappend macros [put_macro u_stats_ram1 [expr { $column2 + $narrow_width + $gap }] $row2_y MX]
 
 # Place the pixel rows facing the pixel band
+# With TCON_PANEL_EAST set, the panel RAM stands at the east end of its row, next to the panel
+# pads, with the recip RAM beside it in compensate and the field RAM at the west end. Otherwise
+# the panel RAM stands at the west end.
 # Degamma stands at the west end next to the video input, 60 um from the spread RAM, with its pin
 # edge level with the spread RAM's.
 set degamma_gap 60.0
-lappend macros [put_macro u_panel_ram $west $row3_y R0]
-lappend macros [put_macro u_recip_ram $column2 $row3_y R0]
-lappend macros [put_macro u_field_ram [expr { $column2 + $middle_width + $gap }] $row3_y R0]
+if { [info exists ::env(TCON_PANEL_EAST)] && $::env(TCON_PANEL_EAST) } {
+  lappend macros [put_macro u_field_ram $west $row3_y R0]
+  lappend macros [put_macro u_recip_ram [expr { $west + $narrow_width + $gap }] $row3_y R0]
+  lappend macros [put_macro u_panel_ram [expr { $east - $wide_width }] $row3_y R0]
+} else {
+  lappend macros [put_macro u_panel_ram $west $row3_y R0]
+  lappend macros [put_macro u_recip_ram $column2 $row3_y R0]
+  lappend macros [put_macro u_field_ram [expr { $column2 + $middle_width + $gap }] $row3_y R0]
+}
 set spread_x [expr { $east - $wide_width }]
 lappend macros [put_macro u_spread_ram $spread_x $row4_y MX]
 lappend macros [put_macro u_degamma_ram [expr { $spread_x - $degamma_gap - $degamma_width }] \

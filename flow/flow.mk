@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # after it is redone. The constraints source their parts from their own folder, so the flow
 # reads them in place.
 STAGE_SETTINGS = $(addprefix $(PROJECT_DIR)/flow/,config.mk pad.tcl make_tracks.tcl scan_insert.tcl \
-  floorplan.tcl pdn.tcl scan_stitch.tcl constraints.tcl place_repair.tcl cts_prepare.tcl cts.tcl \
+  floorplan.tcl pdn.tcl place_regions.tcl scan_stitch.tcl constraints.tcl place_repair.tcl cts_prepare.tcl cts.tcl \
   global_route.tcl)
 
 layout-netlist:
@@ -66,7 +66,9 @@ route: cts
 ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.03
 ECO_LIMIT_MARGIN ?= 0.15
-ECO_ROUNDS ?= 3
+# Two rounds: where the second round is taken back, a third one stopped the router's repair with an
+# internal error (an index past the last placement row) on both layouts of the SPI fence.
+ECO_ROUNDS ?= 2
 eco: route
 	$(MAKE) -f $(FLOW_MK) $(LAYOUT_RESULTS)/6_1_fill.odb
 
@@ -195,3 +197,25 @@ routed-picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=routed_picture \
 	  TCON_ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def TCON_PICTURE=$(PROJECT_DIR)/doc/figures/tcon_routed.png
+
+# Panel output path of a routed layout: wire, RAM paths and clock-to-pad delays, one corner a session
+# The figures and logs go to PANEL_WORK, so that a signed-off layout is read where it lies and left
+# unchanged. The parasitics are the sign-off's, one SPEF file a corner in PANEL_SPEF_DIR.
+PANEL_WORK ?= $(LAYOUT_WORK)
+PANEL_SPEF_DIR ?= $(abspath $(LAYOUT_WORK)/../signoff/tcon/parasitics)
+PANEL_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+PANEL_RUN = $(ORFS) run WORK_HOME=$(PANEL_WORK) RUN_SCRIPT=$(PROJECT_DIR)/flow/panel_path.tcl \
+  TCON_PANEL_ODB=$(LAYOUT_RESULTS)/6_final.odb TCON_PANEL_SDC=$(PANEL_SDC)
+
+.PHONY: panel-path
+panel-path:
+	test -s $(LAYOUT_RESULTS)/6_final.odb
+	$(PANEL_RUN) RUN_LOG_NAME_STEM=panel_path_slow TCON_PANEL_CORNER=slow_1p08V_125C \
+	  TCON_PANEL_LIBS="$(call view_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)" \
+	  TCON_PANEL_SPEF=$(PANEL_SPEF_DIR)/slow_1p08V_125C.spef \
+	  TCON_PANEL_FIGURES=$(PANEL_WORK)/panel_path_slow_1p08V_125C.txt
+	$(PANEL_RUN) RUN_LOG_NAME_STEM=panel_path_fast TCON_PANEL_CORNER=fast_1p32V_m40C \
+	  TCON_PANEL_LIBS="$(call view_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)" \
+	  TCON_PANEL_SPEF=$(PANEL_SPEF_DIR)/fast_1p32V_m40C.spef \
+	  TCON_PANEL_FIGURES=$(PANEL_WORK)/panel_path_fast_1p32V_m40C.txt
+	test -s $(PANEL_WORK)/panel_path_slow_1p08V_125C.txt -a -s $(PANEL_WORK)/panel_path_fast_1p32V_m40C.txt
