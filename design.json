@@ -14,6 +14,7 @@
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
     "rtl/pad_supply.sv",
+    "rtl/pad_tri_out.sv",
     "rtl/pix_fifo.sv",
     "rtl/pnl_out.sv",
     "rtl/regs.sv",

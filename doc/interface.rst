@@ -14,8 +14,9 @@ Ports
 =====
 
 The chip has 60 signal pads. Inputs use ``sg13g2_IOPadIn`` (In in the table), outputs
-``sg13g2_IOPadOut16mA`` (Out16) except ``spi_miso`` and ``jtag_tdo``, which use
-``sg13g2_IOPadOut30mA`` (Out30). Outputs are driven at all times, with no tri-state.
+``sg13g2_IOPadOut16mA`` (Out16) except ``spi_miso``, which uses ``sg13g2_IOPadOut30mA`` (Out30),
+and ``jtag_tdo``, which uses the tri-state ``sg13g2_IOPadTriOut30mA`` (Tri30). Every output except
+``jtag_tdo`` is driven at all times.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -217,13 +218,12 @@ The chip has 60 signal pads. Inputs use ``sg13g2_IOPadIn`` (In in the table), ou
      - out
      - 1
      - jtag_tck
-     - Out30
+     - Tri30
      - N
-     - TAP data out, changes on the falling TCK edge
+     - TAP data out, changes on the falling TCK edge, high impedance outside Shift-IR and Shift-DR
      -
 
-Because ``spi_miso`` and ``jtag_tdo`` are always driven, the chip needs a MISO line of its own on
-the SPI bus and must be the last device of the board's JTAG chain. In scan, a test-mode use
+Because ``spi_miso`` is always driven, the chip needs a MISO line of its own on the SPI bus. In scan, a test-mode use
 replaces the function of a pad only while scan_active (``test_mode`` high and the TAP's SCAN
 instruction loaded) is set.
 
@@ -253,7 +253,7 @@ instruction loaded) is set.
      - 30 ns
    * - SPI
      - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
-     - spi_sclk
+     - spi_sclk, falling edge for the inputs and rising edge for ``spi_miso``
      - 45 ns
      - 45 ns
    * - JTAG
@@ -305,7 +305,9 @@ SPI
 ===
 
 The SPI port is a mode 0 slave. SCLK idles low, the chip samples ``spi_mosi`` on rising SCLK
-edges, and the host changes it on falling edges. A frame lasts while ``spi_cs_n`` is low and
+edges, and the host changes it on falling edges. The host drives ``spi_cs_n`` like its data: it
+falls at least half an SCLK period before the first rising edge and rises at least half a period
+after the last one. Both inputs are valid within 45 ns of the falling edge. A frame lasts while ``spi_cs_n`` is low and
 holds a command byte, a 16-bit word address and 32-bit data words, each MSB first. The address
 increments after each data word, so a single frame can load a whole table. Keep ``spi_cs_n``
 high for at least one SCLK period (100 ns) between frames.
@@ -367,7 +369,27 @@ so SAMPLE/PRELOAD and EXTEST are not provided. The chip samples
 ``jtag_tms`` and ``jtag_tdi`` on the rising TCK edge and changes ``jtag_tdo`` on the falling edge.
 The host samples ``jtag_tdo`` on the next falling edge, a full TCK period later, so the chip must
 be the last device of the board's chain. The 20 ns output budget counts against that edge.
-``jtag_tdo`` carries no meaning outside Shift-IR and Shift-DR.
+
+As IEEE 1149.1 requires, ``jtag_tdo`` is driven only while data is shifted. The TAP changes state
+on the rising TCK edge, and on the next falling edge the pad is enabled if the state is Shift-IR or
+Shift-DR and released to high impedance otherwise. ``jtag_tdo`` is therefore driven from the first
+falling edge in a shift state until the first falling edge after the TAP has left it. In every other state,
+including Test-Logic-Reset, Run-Test/Idle, Pause-IR and Pause-DR, and while ``jtag_trst_n`` is low,
+``jtag_tdo`` is high impedance. A board that reads TDO outside shifting needs its own pull
+resistor.
+
+.. list-table:: TDO by TAP state
+   :header-rows: 1
+   :widths: 40 60
+
+   * - TAP state during the TCK low phase
+     - ``jtag_tdo``
+   * - Shift-IR
+     - driven, bit 0 of the instruction shift register
+   * - Shift-DR
+     - driven, bit 0 of the selected data register
+   * - every other state, and ``jtag_trst_n`` low
+     - high impedance
 
 The TAP is reset by ``jtag_trst_n`` low or by five TCK edges with TMS high, not by ``rst_n``.
 The reset loads IDCODE and clears ``scan_mode``. Capture-IR loads 0001.

@@ -6,6 +6,7 @@ module jtag_tap (
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
   output logic        jtag_tdo,
+  output logic        jtag_tdo_en,
 
   // Core side
   input  logic        rst_n,
@@ -144,11 +145,15 @@ module jtag_tap (
     end
   end
 
-  // Drive TDO from the falling edge
+  // Drive TDO from the falling edge, and enable its pad only in Shift-IR and Shift-DR
+  // IEEE 1149.1 keeps TDO inactive (high impedance) in every other state. The enable is a
+  // register on the same falling edge as the data, so both reach the pad together.
   always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       jtag_tdo <= 1'b0;
+      jtag_tdo_en <= 1'b0;
     end else begin
+      jtag_tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
       case (state)
         SHIFT_IR: jtag_tdo <= ir_shift[0];
         SHIFT_DR: jtag_tdo <= dr_shift[0];

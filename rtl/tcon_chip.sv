@@ -37,7 +37,7 @@ module tcon_chip (
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
   input  logic        jtag_trst_n,
-  output logic        jtag_tdo
+  output wire         jtag_tdo
 );
 
   logic        core_clk;
@@ -66,6 +66,7 @@ module tcon_chip (
   logic        core_jtag_tdi;
   logic        core_jtag_trst_n;
   logic        core_jtag_tdo;
+  logic        core_jtag_tdo_en;
 
   // System pads
   pad_in u_pad_clk (.pad(clk), .core(core_clk));
@@ -115,7 +116,7 @@ module tcon_chip (
   pad_in u_pad_jtag_tms (.pad(jtag_tms), .core(core_jtag_tms));
   pad_in u_pad_jtag_tdi (.pad(jtag_tdi), .core(core_jtag_tdi));
   pad_in u_pad_jtag_trst_n (.pad(jtag_trst_n), .core(core_jtag_trst_n));
-  pad_out #(.STRONG(1'b1)) u_pad_jtag_tdo (.core(core_jtag_tdo), .pad(jtag_tdo));
+  pad_tri_out u_pad_jtag_tdo (.core(core_jtag_tdo), .enable(core_jtag_tdo_en), .pad(jtag_tdo));
 
   // Core supply pads
   pad_supply #(.KIND(0)) u_pad_vdd_n0 ();
@@ -168,7 +169,8 @@ module tcon_chip (
     .jtag_tms   (core_jtag_tms),
     .jtag_tdi   (core_jtag_tdi),
     .jtag_trst_n(core_jtag_trst_n),
-    .jtag_tdo   (core_jtag_tdo)
+    .jtag_tdo   (core_jtag_tdo),
+    .jtag_tdo_en(core_jtag_tdo_en)
   );
 
 endmodule

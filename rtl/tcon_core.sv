@@ -39,7 +39,8 @@ module tcon_core
   input  logic        jtag_tms,
   input  logic        jtag_tdi,
   input  logic        jtag_trst_n,
-  output logic        jtag_tdo
+  output logic        jtag_tdo,
+  output logic        jtag_tdo_en
 );
 
   // Test control
@@ -348,6 +349,7 @@ module tcon_core
     .jtag_tms        (jtag_tms),
     .jtag_tdi        (jtag_tdi),
     .jtag_tdo        (jtag_tdo),
+    .jtag_tdo_en     (jtag_tdo_en),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_mode       (scan_mode),

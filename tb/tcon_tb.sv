@@ -204,20 +204,138 @@ module tcon_tb;
   // ------------------------------------------------------------------
   // JTAG host, 20 MHz; TDO taken at the next falling edge
 
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  localparam string TAP_NAMES [16] = '{"Test-Logic-Reset", "Run-Test/Idle", "Select-DR", "Capture-DR",
+                                       "Shift-DR", "Exit1-DR", "Pause-DR", "Exit2-DR", "Update-DR",
+                                       "Select-IR", "Capture-IR", "Shift-IR", "Exit1-IR", "Pause-IR",
+                                       "Exit2-IR", "Update-IR"};
+
+  // Step the host's own copy of the TAP state
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  tap_state_t tap_state = TAP_RESET;
+
+  always @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) tap_state <= TAP_RESET;
+    else tap_state <= tap_next(tap_state, jtag_tms);
+  end
+
+  // Weak pull on TDO, as a board resistor would be. It idles high and the probe below moves it.
+  logic tdo_pull = 1;
+  assign (weak0, weak1) jtag_tdo = tdo_pull;
+
+  int tdo_released [16];
+  int tdo_driven [16];
+  int tdo_released_in_trst = 0;
+  int tdo_held = 0;
+  int tdo_errors = 0;
+  bit tdo_on = 0;
+  bit tdo_value = 0;
+
+  function automatic void tdo_fail(string text);
+    tdo_errors++;
+    fail(text);
+  endfunction
+
+  // Read the pad against a low and then a high pull: a released pad follows both, a driven one neither
+  task automatic tdo_probe(output bit driven, output bit value);
+    bit low;
+    bit high;
+    tdo_pull = 0;
+    #1;
+    low = jtag_tdo;
+    tdo_pull = 1;
+    #1;
+    high = jtag_tdo;
+    driven = low == high;
+    value = low;
+  endtask
+
+  // Judge TDO in a TCK low phase against the state that the host expects
+  task automatic tdo_check_low();
+    bit driven;
+    bit value;
+    tap_state_t state = tap_state;
+    tdo_probe(driven, value);
+    if (!jtag_trst_n) begin
+      if (driven) tdo_fail($sformatf("jtag_tdo driven to %b while jtag_trst_n is low", value));
+      else tdo_released_in_trst++;
+    end else if (state inside {TAP_SHIFT_IR, TAP_SHIFT_DR}) begin
+      if (!driven) tdo_fail($sformatf("jtag_tdo high impedance in %s", TAP_NAMES[state]));
+      else tdo_driven[state]++;
+    end else begin
+      if (driven) tdo_fail($sformatf("jtag_tdo driven to %b in %s", value, TAP_NAMES[state]));
+      else tdo_released[state]++;
+    end
+    tdo_on = driven;
+    tdo_value = value;
+  endtask
+
+  // Judge TDO in the high phase: the pad may only change at the falling edge
+  task automatic tdo_check_high();
+    bit driven;
+    bit value;
+    tdo_probe(driven, value);
+    if (driven != tdo_on || (driven && value != tdo_value))
+      tdo_fail($sformatf("jtag_tdo changed after the rising TCK edge into %s: %s in the low phase, %s now",
+                         TAP_NAMES[tap_state], tdo_on ? $sformatf("driven %b", tdo_value) : "released",
+                         driven ? $sformatf("driven %b", value) : "released"));
+    else tdo_held++;
+  endtask
+
+  function automatic void tdo_report(string tag);
+    int other = 0;
+    foreach (tdo_released[s])
+      if (!(s inside {TAP_RESET, TAP_IDLE, TAP_PAUSE_IR, TAP_PAUSE_DR})) other += tdo_released[s];
+    $display("jtag: TDO %s: released in Test-Logic-Reset %0d, Run-Test/Idle %0d, Pause-IR %0d, Pause-DR %0d, other states %0d, jtag_trst_n low %0d; driven in Shift-IR %0d, Shift-DR %0d; held %0d high phases; %0d errors (t=%0t)",
+             tag, tdo_released[TAP_RESET], tdo_released[TAP_IDLE], tdo_released[TAP_PAUSE_IR],
+             tdo_released[TAP_PAUSE_DR], other, tdo_released_in_trst, tdo_driven[TAP_SHIFT_IR],
+             tdo_driven[TAP_SHIFT_DR], tdo_held, tdo_errors, $realtime);
+  endfunction
+
   task automatic tck_cycle(bit tms, bit tdi, output bit tdo_seen);
     tdo_seen = jtag_tdo;
     jtag_tms = tms;
     jtag_tdi = tdi;
     jtag_tck = 0;
-    #25;
+    #10;
+    tdo_check_low();
+    #13;
     jtag_tck = 1;
-    #25;
+    #10;
+    tdo_check_high();
+    #13;
   endtask
 
   task automatic tap_reset_trst();
-    bit unused;
     jtag_trst_n = 0;
-    #60;
+    #1;
+    tdo_check_low();
+    #57;
     jtag_trst_n = 1;
   endtask
 
@@ -226,21 +344,51 @@ module tcon_tb;
     for (int i = 0; i < cycles; i++) tck_cycle(1'b0, 1'b0, unused);
   endtask
 
+  function automatic string tms_run(int length, bit tms);
+    string path = "";
+    for (int i = 0; i < length; i++) path = {path, tms ? "1" : "0"};
+    return path;
+  endfunction
+
+  // Step TCK once for each TMS bit of the path. Each bit presented in a shift state is taken at the
+  // next falling edge, and TDI carries the next data bit into it.
+  task automatic tap_walk(string path, bit [63:0] data_in, output bit [63:0] data_out, output int count);
+    bit seen;
+    bit [63:0] presented;
+    int sent = 0;
+    data_out = 0;
+    count = 0;
+    for (int i = 0; i < path.len(); i++) begin
+      bit shifting;
+      shifting = tap_state inside {TAP_SHIFT_IR, TAP_SHIFT_DR};
+      tck_cycle(path[i] == "1", shifting ? data_in[sent] : 1'b0, seen);
+      if (count < sent) begin
+        data_out[count] = seen;
+        if (seen != presented[count])
+          tdo_fail($sformatf("TDO bit %0d taken as %b, driven as %b in the low phase", count, seen, presented[count]));
+        count++;
+      end
+      if (shifting) begin
+        presented[sent] = tdo_value;
+        sent++;
+      end
+    end
+  endtask
+
   // Shift n bits LSB first from Run-Test/Idle through IR or DR and back
   task automatic tap_shift(bit ir, int length, bit [63:0] data_in, output bit [63:0] data_out);
-    bit seen;
-    data_out = 0;
-    tck_cycle(1'b1, 1'b0, seen);
-    if (ir) tck_cycle(1'b1, 1'b0, seen);
-    tck_cycle(1'b0, 1'b0, seen);
-    tck_cycle(1'b0, 1'b0, seen);
-    for (int i = 0; i < length; i++) begin
-      tck_cycle(i == length - 1, data_in[i], seen);
-      if (i > 0) data_out[i-1] = seen;
-    end
-    tck_cycle(1'b1, 1'b0, seen);
-    data_out[length-1] = seen;
-    tck_cycle(1'b0, 1'b0, seen);
+    int count;
+    tap_walk({ir ? "1100" : "100", tms_run(length - 1, 0), "110"}, data_in, data_out, count);
+    if (count != length) tdo_fail($sformatf("%0d bits shifted, expected %0d", count, length));
+  endtask
+
+  // The same, with a stop in Pause after the first bits, held for some TCK cycles
+  task automatic tap_shift_paused(bit ir, int length, int first, int pause, bit [63:0] data_in,
+                                  output bit [63:0] data_out);
+    int count;
+    tap_walk({ir ? "1100" : "100", tms_run(first - 1, 0), "10", tms_run(pause, 0), "10",
+              tms_run(length - first - 1, 0), "110"}, data_in, data_out, count);
+    if (count != length) tdo_fail($sformatf("%0d bits shifted, expected %0d", count, length));
   endtask
 
   task automatic tap_ir(bit [3:0] instruction, output bit [3:0] captured);
@@ -1763,7 +1911,13 @@ module tcon_tb;
     bit [7:0] patterns [2] = '{8'hA5, 8'h3C};
     bit [3:0] unknown_codes [4] = '{4'b0000, 4'b0101, 4'b0111, 4'b1100};
     int cycles;
+    int count;
     chip_reset(1000);
+
+    // TDO released while TRST is low, with TCK running
+    jtag_trst_n = 0;
+    for (int i = 0; i < 3; i++) tck_cycle(i[0], 1'b0, seen);
+    tdo_report("with jtag_trst_n low");
 
     // IDCODE in the first TCK after TRST rises
     jtag_trst_n = 0;
@@ -1772,6 +1926,7 @@ module tcon_tb;
     tap_idle(1);
     tap_dr(32, 64'h0, out);
     check_equal("IDCODE after TRST", out[31:0], IDCODE);
+    tdo_report("after the IDCODE read");
 
     // Capture-IR, BYPASS and unknown codes
     tap_ir(4'b1111, captured);
@@ -1798,6 +1953,27 @@ module tcon_tb;
     tap_idle(1);
     tap_dr(32, 64'h0, out);
     check_equal("IDCODE after TMS reset", out[31:0], IDCODE);
+    tdo_report("after the TMS reset");
+
+    // Pause-IR and Pause-DR in mid-shift, then the rest of the register
+    tap_shift_paused(1'b1, 4, 2, 3, 64'hF, out);
+    check_equal("Capture-IR with Pause-IR", out[3:0], 4'b0001);
+    tap_shift_paused(1'b0, 9, 3, 4, 64'h0B5, out);
+    check_equal("BYPASS delay with Pause-DR", out[8:0], 9'h0B5 << 1 & 9'h1FE);
+    tap_shift_paused(1'b1, 4, 3, 2, 64'h1, out);
+    check_equal("Capture-IR with Pause-IR", out[3:0], 4'b0001);
+    tap_shift_paused(1'b0, 32, 13, 5, 64'h0, out);
+    check_equal("IDCODE with Pause-DR", out[31:0], IDCODE);
+    tdo_report("after shifts through Pause-IR and Pause-DR");
+
+    // TRST in mid-Shift-DR releases TDO at once
+    tap_walk({"100", tms_run(5, 0)}, 64'h0, out, count);
+    if (tap_state != TAP_SHIFT_DR || !tdo_on) tdo_fail("TDO not driven in Shift-DR before TRST");
+    tap_reset_trst();
+    tap_idle(1);
+    tap_dr(32, 64'h0, out);
+    check_equal("IDCODE after TRST in Shift-DR", out[31:0], IDCODE);
+    tdo_report("after TRST in Shift-DR");
 
     // MBIST status idle
     tap_ir(4'b1001, captured);
@@ -1858,6 +2034,15 @@ module tcon_tb;
     tap_idle(1);
     tap_dr(32, 64'h0, out);
     check_equal("IDCODE at the end", out[31:0], IDCODE);
+
+    // Every state that the TDO rule names must have been judged
+    tdo_report("at the end");
+    foreach (tdo_released[s])
+      if (s inside {TAP_RESET, TAP_IDLE, TAP_PAUSE_IR, TAP_PAUSE_DR} && tdo_released[s] == 0)
+        fail($sformatf("TDO never judged released in %s", TAP_NAMES[s]));
+    if (tdo_released_in_trst == 0) fail("TDO never judged released with jtag_trst_n low");
+    if (tdo_driven[TAP_SHIFT_IR] == 0 || tdo_driven[TAP_SHIFT_DR] == 0)
+      fail("TDO never judged driven in Shift-IR and Shift-DR");
   endtask
 
   // Pixel-path reset through CONTROL in mid-field, after the solve

@@ -66,8 +66,8 @@ module reset_x_tb;
     end
   end
 
-  wire [21:0] control = {pnl_clk, pnl_de, pnl_hsync, pnl_vsync, pnl_field, led_clk, led_latch,
-                         led_data, spi_miso, jtag_tdo, pnl_data};
+  wire [20:0] control = {pnl_clk, pnl_de, pnl_hsync, pnl_vsync, pnl_field, led_clk, led_latch,
+                         led_data, spi_miso, pnl_data};
   wire [12:0] held_low = {pnl_de, pnl_hsync, pnl_vsync, pnl_field, pnl_data};
 
   bit      watching = 0;
@@ -77,15 +77,17 @@ module reset_x_tb;
   int      led_latch_rises = 0;
   int      pnl_clk_rises = 0;
   realtime last_unknown = -1.0;
+  int      tdo_samples = 0;
+  int      tdo_errors = 0;
 
-  function automatic string unknown_names(input logic [21:0] value);
-    string names [22] = '{"pnl_data[0]", "pnl_data[1]", "pnl_data[2]", "pnl_data[3]", "pnl_data[4]",
-                          "pnl_data[5]", "pnl_data[6]", "pnl_data[7]", "jtag_tdo", "spi_miso",
+  function automatic string unknown_names(input logic [20:0] value);
+    string names [21] = '{"pnl_data[0]", "pnl_data[1]", "pnl_data[2]", "pnl_data[3]", "pnl_data[4]",
+                          "pnl_data[5]", "pnl_data[6]", "pnl_data[7]", "spi_miso",
                           "led_data[0]", "led_data[1]", "led_data[2]", "led_data[3]", "led_latch",
                           "led_clk", "pnl_field[0]", "pnl_field[1]", "pnl_vsync", "pnl_hsync",
                           "pnl_de", "pnl_clk"};
     string text = "";
-    for (int index = 0; index < 22; index++) begin
+    for (int index = 0; index < 21; index++) begin
       if ($isunknown(value[index])) begin
         text = {text, " ", names[index]};
       end
@@ -93,8 +95,22 @@ module reset_x_tb;
     return text;
   endfunction
 
+  // TMS stays high, so the TAP never leaves Test-Logic-Reset and its TDO pad must stay released
+  task automatic judge_tdo(input string where);
+    tdo_samples++;
+    if (jtag_tdo !== 1'bz) begin
+      if (tdo_errors < 10) begin
+        $display("reset_x: ERROR %t (%s): jtag_tdo is %b in Test-Logic-Reset, expected z", $realtime, where,
+                 jtag_tdo);
+      end
+      tdo_errors++;
+      errors++;
+    end
+  endtask
+
   // Check at every change of an output and at both clk edges
   task automatic judge(input string where);
+    judge_tdo(where);
     samples++;
     if ($isunknown(control)) begin
       if (errors < 10) begin
@@ -125,6 +141,12 @@ module reset_x_tb;
     end
   end
 
+  always @(jtag_tdo) begin
+    if (watching) begin
+      judge_tdo("jtag_tdo change");
+    end
+  end
+
   always @(posedge led_clk) if (watching) led_clk_rises++;
   always @(posedge led_latch) if (watching) led_latch_rises++;
   always @(posedge pnl_clk) if (watching) pnl_clk_rises++;
@@ -136,8 +158,10 @@ module reset_x_tb;
       $display("reset_x: video input running");
     end
 
-    // Apply both resets for their least lengths
-    #(TRST_LENGTH);
+    // Apply both resets for their least lengths; TDO is judged after the first TCK edge within the TAP reset
+    #(TRST_LENGTH - 1.0);
+    judge_tdo("jtag_trst_n low");
+    #1.0;
     jtag_trst_n = 1;
     $display("reset_x: %t: jtag_trst_n released", $realtime);
     #(RST_LENGTH - TRST_LENGTH);
@@ -159,6 +183,7 @@ module reset_x_tb;
     end
     $display("reset_x: pnl_clk rises %0d, led_clk rises %0d, led_latch rises %0d", pnl_clk_rises,
              led_clk_rises, led_latch_rises);
+    $display("reset_x: jtag_tdo judged %0d times, %0d not z", tdo_samples, tdo_errors);
     if (pnl_clk_rises == 0 || led_clk_rises != 512 || led_latch_rises != 1) begin
       $display("reset_x: ERROR expected a running pnl_clk and one blank LED frame of 512 bits with one latch");
       errors++;

@@ -54,12 +54,73 @@ module scan_shift_tb;
   logic [7:0] captured [CYCLES];
   int errors = 0;
 
-  // Step TCK once: TDO is taken before the rising edge
+  // Follow the TAP state from TMS: only Shift-IR and Shift-DR may drive TDO
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  localparam string TAP_NAMES [16] = '{"Test-Logic-Reset", "Run-Test/Idle", "Select-DR", "Capture-DR",
+                                       "Shift-DR", "Exit1-DR", "Pause-DR", "Exit2-DR", "Update-DR",
+                                       "Select-IR", "Capture-IR", "Shift-IR", "Exit1-IR", "Pause-IR",
+                                       "Exit2-IR", "Update-IR"};
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
+    case (state)
+      TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  tap_state_t tap_state = TAP_RESET;
+
+  always @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      tap_state <= TAP_RESET;
+    end else begin
+      tap_state <= tap_next(tap_state, jtag_tms);
+    end
+  end
+
+  int tdo_errors = 0;
+
+  function automatic void tdo_expect_z(input string where);
+    if (jtag_tdo !== 1'bz) begin
+      if (tdo_errors < 10) begin
+        $display("scan: ERROR %t: jtag_tdo is %b %s, expected z", $realtime, jtag_tdo, where);
+      end
+      tdo_errors++;
+    end
+  endfunction
+
+  // Step TCK once: TDO is taken before the rising edge, and judged against the TAP state
   task automatic tck_cycle(input logic tms, input logic tdi, output logic tdo);
     jtag_tms = tms;
     jtag_tdi = tdi;
     #(TCK_PERIOD / 2);
     tdo = jtag_tdo;
+    if (!(tap_state inside {TAP_SHIFT_IR, TAP_SHIFT_DR})) begin
+      tdo_expect_z({"in ", TAP_NAMES[tap_state]});
+    end else if ($isunknown(tdo)) begin
+      $display("scan: ERROR %t: jtag_tdo is %b in %s, expected a driven bit", $realtime, tdo,
+               TAP_NAMES[tap_state]);
+      tdo_errors++;
+    end
     jtag_tck = 1;
     #(TCK_PERIOD / 2);
     jtag_tck = 0;
@@ -162,6 +223,7 @@ module scan_shift_tb;
       #(SHIFT_PERIOD / 2);
       shift_clock = 0;
       captured[cycle] = pnl_data;
+      tdo_expect_z("in Run-Test/Idle during the chain shift");
       if (cycle % SEGMENT == SEGMENT - 1) begin
         $display("scan: %t: %0d of %0d shift cycles", $realtime, cycle + 1, CYCLES);
       end
@@ -206,6 +268,9 @@ module scan_shift_tb;
         errors++;
       end
     end
+
+    $display("scan: jtag_tdo %0d errors", tdo_errors);
+    errors += tdo_errors;
 
     if (errors == 0) begin
       $display("SCAN PASS");
