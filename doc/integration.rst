@@ -12,8 +12,9 @@ lanes, which take 13 cycles a zone.
 
 These notes are for you if you design the board or the package, or integrate the chip. The
 pins, registers and SPI frame are defined in the interface specification, and the design in the
-specification. Figures taken from a layout name the run that made them. They come from run 18,
-the final layout with two solver lanes, unless a section names another run.
+specification. Figures taken from a layout name the run that made them. The final layout of
+release 1.1 is run 22. Figures that still come from run 18 or 19, the layout of release 1.0, name
+that run.
 
 
 Pads
@@ -22,7 +23,7 @@ Pads
 The chip has 60 signal pads, 12 core supply pads (6 VDD, 6 VSS) and 8 I/O supply pads
 (4 IOVDD, 4 IOVSS). Each pad cell has a 70 x 70 um bond pad outside it. The pad script spreads
 the 20 pads of each side evenly, so the bond pads stand on a 90 um pitch. In the routed DEF of
-run 18 the centre of pad n of a side lies 370 + 90 (n - 1) um from the west or south die edge
+run 22 the centre of pad n of a side lies 370 + 90 (n - 1) um from the west or south die edge
 along that side, and 105 um inside the die edge.
 
 Pads are numbered along each side in the order of the pad script: the north and south sides from
@@ -48,7 +49,11 @@ the north side, and E1 the southmost pad of the east side.
    * - ``sg13g2_IOPadOut30mA``
      - out
      - 30 mA
-     - ``spi_miso``, ``jtag_tdo``
+     - ``spi_miso``
+   * - ``sg13g2_IOPadTriOut30mA``
+     - out, tri-state
+     - 30 mA
+     - ``jtag_tdo``
    * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
      - supply
      -
@@ -58,7 +63,8 @@ the north side, and E1 the southmost pad of the east side.
      -
      - I/O supply IOVDD and its ground IOVSS
 
-Outputs are driven at all times and have no tri-state. The core supply is 1.2 V, and timing was
+Every output except ``jtag_tdo`` is driven at all times. ``jtag_tdo`` is high impedance except in
+Shift-IR and Shift-DR (see Timing at the pins). The core supply is 1.2 V, and timing was
 signed off from 1.08 V (slow, 125 C) to 1.32 V (fast, -40 C). The specification does not give
 the I/O supply voltage. The sign-off timed the pad cells with their I/O library at 3.0 V, 3.3 V and
 3.6 V for the slow, typical and fast corners.
@@ -144,10 +150,10 @@ by the flop behind it and an output shows its flop.
      - Keep high: a TAP reset clears ``scan_mode``
    * - N5
      - ``jtag_tdo``
-     - IOPadOut30mA
+     - IOPadTriOut30mA
      - out
      - 30 mA
-     - TAP data out
+     - TAP data out, high impedance outside Shift-IR and Shift-DR
      - TAP data out
    * - N6
      - VDD
@@ -732,47 +738,48 @@ mode at the three corners, with 0.25 ns of setup and 0.05 ns of hold uncertainty
      - Pins
      - Clock and edge
      - Board's part (max)
-     - Worst slack at the pins, setup (slow) / hold (fast), run 18
+     - Worst slack at the pins, setup (slow) / hold (fast), run 22
    * - Video in
      - ``vid_data``, ``vid_de``, ``vid_hsync``, ``vid_vsync``
      - ``vid_clk`` rising, 13.333 ns
      - 5.3 ns after the edge
-     - 4.546 ns / 0.330 ns
+     - 3.991 ns / 0.329 ns
    * - Panel out
      - ``pnl_data``, ``pnl_field``, ``pnl_de``, ``pnl_hsync``, ``pnl_vsync``
      - ``pnl_clk`` rising, 13.333 ns
      - 6.7 ns before the edge
-     - 1.724 ns / 0.460 ns
+     - 1.730 ns / 0.942 ns
    * - LED link
      - ``led_data``, ``led_latch``
      - ``led_clk`` rising, 66.664 ns
      - 30 ns before the edge
-     - 3.132 ns (fast) / 31.56 ns (slow)
+     - 3.714 ns (fast) / 29.271 ns (slow)
    * - SPI in
      - ``spi_cs_n``, ``spi_mosi``
-     - ``spi_sclk`` rising, 100 ns
+     - ``spi_sclk`` falling, 100 ns
      - 45 ns after the edge
-     - 49.80 ns / 0.354 ns (``spi_mosi``)
+     - 1.434 ns / 50.278 ns (``spi_mosi``)
    * - SPI out
      - ``spi_miso``
      - ``spi_sclk`` rising, 100 ns
      - 45 ns before the edge
-     - 46.23 ns / 2.758 ns
+     - 48.724 ns / 1.848 ns
    * - JTAG in
      - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
      - ``jtag_tck`` falling, 50 ns
      - 20 ns after the edge
-     - 0.981 ns (``jtag_trst_n``, recovery) / met
+     - 3.241 ns (``jtag_tms``) / 0.468 ns (``jtag_trst_n``, removal)
    * - JTAG out
      - ``jtag_tdo``
      - ``jtag_tck`` falling, 50 ns
      - 20 ns before the edge
-     - 22.54 ns / 2.714 ns
+     - 23.009 ns / 2.084 ns
 
-The slacks come from the sign-off's timing of run 18 at the slow (setup) and fast (hold) corners
+The slacks come from the sign-off's timing of run 22 at the slow (setup) and fast (hold) corners
 in the functional mode. Where a corner is named in the cell, that corner was the worse one. The
-MBIST and TAP modes give the same port slacks. The JTAG input hold is met but has no figure of its
-own in the sign-off's report.
+MBIST and TAP modes give the same port slacks. The sign-off's report gives the worst path of each
+endpoint only, and at every endpoint of ``jtag_tms`` and ``jtag_tdi`` another path is the worse
+for hold, so their hold is met but has no figure of its own.
 
 **Video.** The video source launches its data on the rising edge of ``vid_clk``. Data must be valid
 at the pins within 5.3 ns of that edge and must not change before it. The chip uses only the
@@ -781,12 +788,16 @@ blanking and field period of 18,432 ``clk`` cycles) are given in the specificati
 timing limits.
 
 **Panel.** ``pnl_clk`` is ``vid_clk`` forwarded through the chip in phase with the panel output
-registers, so the panel data and ``pnl_clk`` leave together. The budgets leave the board 6.7 ns of
-the 13.333 ns period for trace skew and the panel's setup, and 0 ns for its hold. Route
-``pnl_clk`` and the 13 panel outputs as one group, because the margin for the panel's hold was
-0.460 ns at the fast corner in run 18. The panel timing signals follow the input by 28 ``vid_clk``
-cycles from the input register to the panel output register. While the pixel path is in reset the
-panel outputs other than ``pnl_clk`` are held low.
+registers, so the panel data and ``pnl_clk`` leave together. In run 22 the panel RAM stands at the
+east end of the upper pixel row with the panel FIFO beside it, and the 13 panel output registers
+are fixed at the core's east edge level with their pads. Their outputs leave within 0.161 ns of
+each other at the slow corner and 0.069 ns at the fast corner, counted as each output's delay from
+the ``vid_clk`` pin less that of ``pnl_clk`` (``make -f flow/flow.mk panel-path`` on run 22). The
+budgets leave the board 6.7 ns of the 13.333 ns period for trace skew and the panel's setup, and
+0 ns for its hold. Route ``pnl_clk`` and the 13 panel outputs as one group, because the margin for
+the panel's hold was 0.942 ns at the fast corner in run 22. The panel timing signals follow the
+input by 28 ``vid_clk`` cycles from the input register to the panel output register. While the
+pixel path is in reset the panel outputs other than ``pnl_clk`` are held low.
 
 **LED link.** ``led_clk`` is ``clk`` divided by 8 (15 MHz) and comes from a flop. During a transfer
 it is high for four ``clk`` cycles and low for four, with exactly 512 rising edges, and between
@@ -797,24 +808,88 @@ period of hold. ``led_latch`` is high for 8 ``clk`` cycles and the drivers take 
 rising edge.
 
 **SPI.** The port is a mode 0 slave at up to 10 MHz. The chip samples ``spi_mosi`` on the rising
-SCLK edge, and the host changes it on the falling edge. ``spi_miso`` changes on the rising SCLK edge
-at which the host samples the bit before, so the host samples each bit a full SCLK period after
-it changed. At the fast corner of run 18 ``spi_miso`` changed no earlier than 2.758 ns after the
-rising SCLK edge at the pins. A read has eight dummy SCLK cycles after the 16-bit address (rising
-edges 25 to 32), and the chip launches bit b of data word w on rising edge 32 + 32w + (31 - b).
-``spi_miso`` is always driven and is 0 when it carries no read data, so give the chip a MISO line
-of its own. Keep ``spi_cs_n`` high for at least one SCLK period (100 ns) between frames.
+SCLK edge, and the host changes it on the falling edge. The host drives ``spi_cs_n`` like its data.
+It falls at least half an SCLK period before the first rising edge and rises at least half a
+period after the last one, both at the host's falling-edge time. In the functional, MBIST and TAP
+modes the 45 ns budget of both inputs therefore counts from the falling SCLK edge, which leaves
+5 ns to the rising edge for the pad, the wire and the receive logic. To fit in those 5 ns, every
+``spi_sclk`` register and the logic that feeds only them is fenced in the north channel next to
+the SPI pads (see the specification, section Floorplan and clocking). Hold and removal have about
+50 ns of slack, because the inputs change half a period after the rising edge that samples them.
+
+.. list-table:: SPI input slack in the functional mode (run 22)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - ``spi_mosi`` setup
+     - 1.434 ns
+     - 2.989 ns
+   * - ``spi_cs_n`` recovery
+     - 2.561 ns
+     - 3.448 ns
+   * - ``spi_mosi`` hold
+     - 50.788 ns
+     - 50.278 ns
+   * - ``spi_cs_n`` removal
+     - 51.210 ns
+     - 50.804 ns
+
+``spi_miso`` changes on the rising SCLK edge at which the host samples the bit before, so the host
+samples each bit a full SCLK period after it changed. At the fast corner of run 22 ``spi_miso``
+changed no earlier than 1.848 ns after the rising SCLK edge at the pins. A read has eight dummy
+SCLK cycles after the 16-bit address (rising edges 25 to 32), and the chip launches bit b of data
+word w on rising edge 32 + 32w + (31 - b). ``spi_miso`` is always driven and is 0 when it carries
+no read data, so give the chip a MISO line of its own. Keep ``spi_cs_n`` high for at least one
+SCLK period (100 ns) between frames.
 
 **JTAG.** TCK runs at up to 20 MHz. The chip samples ``jtag_tms`` and ``jtag_tdi`` on the rising
 TCK edge, and the host changes them on the falling edge, within 20 ns of it. That leaves the chip
-5 ns, of which run 18 kept 3.158 ns on ``jtag_tms`` and ``jtag_tdi`` at the slow corner. The
-release of ``jtag_trst_n`` is timed against the same 5 ns and kept 0.981 ns of recovery slack at
-the TAP's flops. ``jtag_tdo`` changes on the falling TCK edge and is sampled by the host on the
-next falling edge, a full TCK period later. The 20 ns output budget counts against that edge. A
-device after the chip would sample TDO on the rising edge, half a period too early, and
-``jtag_tdo`` is never tri-stated, so the chip must be the last device of the board's JTAG chain,
-with its TDO going straight to the host. ``jtag_tdo`` carries meaning only in Shift-IR and
-Shift-DR.
+5 ns, of which run 22 kept 3.241 ns on ``jtag_tms`` and 3.500 ns on ``jtag_tdi`` at the slow
+corner. The release of ``jtag_trst_n`` is timed against the same 5 ns and kept 3.970 ns of
+recovery slack at the TAP's flops.
+
+``jtag_tdo`` leaves through the tri-state pad ``sg13g2_IOPadTriOut30mA`` and, as IEEE 1149.1
+requires, is driven only in Shift-IR and Shift-DR. The pad is enabled on the first falling TCK
+edge in a shift state, together with the first bit, released to high impedance on the first
+falling edge after the TAP has left it, and kept at high impedance while ``jtag_trst_n`` is low. The interface
+specification, section JTAG TAP, gives the state of TDO in each TAP state. If your board reads TDO
+outside shifting, it needs a pull resistor on that line.
+
+``jtag_tdo`` changes on the falling TCK edge and is sampled by the host on the next falling edge,
+a full TCK period later. The 20 ns output budget counts against that edge, and run 22 kept
+23.009 ns of setup slack on it at the slow corner. The chip must therefore be the last device of
+the board's JTAG chain, with its TDO going straight to the host. A device after the chip would
+sample TDO on the next rising TCK edge, as IEEE 1149.1 has it in a chain, and at 20 MHz that edge
+comes 25 ns earlier. Against it and the same 20 ns budget the setup slack at the slow corner is
+23.009 - 25.000 = -1.991 ns.
+
+.. list-table:: TDO delay at the slow corner (run 22)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Delay
+   * - TCK input pad (``sg13g2_IOPadIn``)
+     - 1.295 ns
+   * - TCK clock tree to the TDO flop
+     - 0.463 ns
+   * - TDO flop, clock to output
+     - 0.437 ns
+   * - Tri-state pad into the 10 pF board load
+     - 4.546 ns
+   * - TDO valid at the pin after the falling TCK edge at the pin
+     - 6.741 ns
+
+The delays come from ``scripts/tdo_path.tcl``, an OpenSTA run on run 22's routed netlist with the
+sign-off's slow parasitics and the functional constraints, which gives the same 23.009 ns of slack
+as the sign-off. The enable path reaches the pin 0.03 ns earlier than the data. At 20 MHz the
+trace and the setup of a following device must therefore fit in 20 - 1.991 = 18.0 ns of the TCK
+low phase. Otherwise run TCK slower. A low phase of at least 27.0 ns gives them the full 20 ns,
+which is 18.5 MHz with an even duty cycle. Most of the delay is the pad driving 10 pF, and most of
+the rest is the TCK input pad and clock tree.
 
 **Reset and test mode.** ``rst_n`` is asserted asynchronously and released through a synchronizer
 in each clock domain. Its path into the synchronizers is bounded by one ``clk`` period (8.333 ns)
@@ -822,7 +897,9 @@ in the functional modes. ``test_mode`` is a static input, which you tie low on t
 
 In scan shift and capture the tester clocks ``clk``, ``vid_clk`` and ``spi_sclk`` at 40 ns, and every
 port in its test-mode use has 16 ns of board budget each way, against the clock of its interface.
-JTAG keeps its 20 ns budgets in every mode.
+There ``spi_mosi`` and ``spi_cs_n`` count from the rising SCLK edge like every other input, and
+the hold slack of ``spi_mosi`` was 0.788 ns at the slow corner and 0.278 ns at the fast corner in
+run 22. JTAG keeps its 20 ns budgets in every mode.
 
 
 Power-up, reset and table loading
@@ -1044,12 +1121,12 @@ Scan chains
 The table is written by ``scripts/chain_table.py`` from the chain report of the layout flow
 (``scan_chains.rpt``) and the routed netlist, which the script traces from each scan-out pad back
 to its scan-in pad. Rerun it on the final layout with ``--run`` naming that run and ``--into`` this
-file. Run 18 has 5,553 scan flops and 21 lockup latches, with chains of 693 to 695 flops.
+file. Run 22 has 5,553 scan flops and 17 lockup latches, with chains of 693 to 695 flops.
 
 .. chain table begin
-.. Written by scripts/chain_table.py from the chain report and routed netlist of run 18.
+.. Written by scripts/chain_table.py from the chain report and routed netlist of run 22.
 
-.. list-table:: Scan chains (run 18)
+.. list-table:: Scan chains (run 22)
    :header-rows: 1
    :widths: 7 14 14 8 30 27
 
@@ -1062,51 +1139,51 @@ file. Run 18 has 5,553 scan flops and 21 lockup latches, with chains of 693 to 6
    * - 0
      - ``vid_data[0]`` (W6)
      - ``pnl_data[0]`` (E2)
-     - 694
-     - vid_clk (143), spi_sclk (38), clk (512), vid_clk (1)
-     - ``scan_lockup_0_0`` (vid_clk to spi_sclk), ``scan_lockup_0_1`` (spi_sclk to clk), ``scan_lockup_0_2`` (clk to vid_clk)
+     - 695
+     - vid_clk (4), clk (470), vid_clk (221)
+     - ``scan_lockup_0_0`` (vid_clk to clk), ``scan_lockup_0_1`` (clk to vid_clk)
    * - 1
      - ``vid_data[1]`` (W7)
      - ``pnl_data[1]`` (E4)
-     - 694
-     - vid_clk (145), spi_sclk (63), clk (485), vid_clk (1)
-     - ``scan_lockup_1_0`` (vid_clk to spi_sclk), ``scan_lockup_1_1`` (spi_sclk to clk), ``scan_lockup_1_2`` (clk to vid_clk)
+     - 693
+     - vid_clk (1), clk (612), vid_clk (80)
+     - ``scan_lockup_1_0`` (vid_clk to clk), ``scan_lockup_1_1`` (clk to vid_clk)
    * - 2
      - ``vid_data[2]`` (W8)
      - ``pnl_data[2]`` (E5)
      - 694
-     - vid_clk (37), spi_sclk (9), clk (647), vid_clk (1)
-     - ``scan_lockup_2_0`` (vid_clk to spi_sclk), ``scan_lockup_2_1`` (spi_sclk to clk), ``scan_lockup_2_2`` (clk to vid_clk)
+     - vid_clk (1), clk (682), vid_clk (11)
+     - ``scan_lockup_2_0`` (vid_clk to clk), ``scan_lockup_2_1`` (clk to vid_clk)
    * - 3
      - ``vid_data[3]`` (W10)
      - ``pnl_data[3]`` (E7)
-     - 695
-     - vid_clk (21), spi_sclk (22), clk (651), vid_clk (1)
-     - ``scan_lockup_3_0`` (vid_clk to spi_sclk), ``scan_lockup_3_1`` (spi_sclk to clk), ``scan_lockup_3_2`` (clk to vid_clk)
+     - 694
+     - vid_clk (1), clk (631), vid_clk (62)
+     - ``scan_lockup_3_0`` (vid_clk to clk), ``scan_lockup_3_1`` (clk to vid_clk)
    * - 4
      - ``vid_data[4]`` (W11)
      - ``pnl_data[4]`` (E8)
-     - 693
-     - vid_clk (54), spi_sclk (8), clk (630), vid_clk (1)
-     - ``scan_lockup_4_0`` (vid_clk to spi_sclk), ``scan_lockup_4_1`` (spi_sclk to clk), ``scan_lockup_4_2`` (clk to vid_clk)
+     - 694
+     - vid_clk (1), clk (689), vid_clk (4)
+     - ``scan_lockup_4_0`` (vid_clk to clk), ``scan_lockup_4_1`` (clk to vid_clk)
    * - 5
      - ``vid_data[5]`` (W12)
      - ``pnl_data[5]`` (E10)
      - 694
-     - vid_clk (1), clk (692), vid_clk (1)
+     - vid_clk (1), clk (690), vid_clk (3)
      - ``scan_lockup_5_0`` (vid_clk to clk), ``scan_lockup_5_1`` (clk to vid_clk)
    * - 6
      - ``vid_data[6]`` (W14)
      - ``pnl_data[6]`` (E11)
      - 694
-     - vid_clk (1), clk (692), vid_clk (1)
+     - vid_clk (1), clk (687), vid_clk (6)
      - ``scan_lockup_6_0`` (vid_clk to clk), ``scan_lockup_6_1`` (clk to vid_clk)
    * - 7
      - ``vid_data[7]`` (W15)
      - ``pnl_data[7]`` (E13)
      - 695
-     - vid_clk (1), clk (693), vid_clk (1)
-     - ``scan_lockup_7_0`` (vid_clk to clk), ``scan_lockup_7_1`` (clk to vid_clk)
+     - vid_clk (1), clk (541), spi_sclk (140), vid_clk (13)
+     - ``scan_lockup_7_0`` (vid_clk to clk), ``scan_lockup_7_1`` (clk to spi_sclk), ``scan_lockup_7_2`` (spi_sclk to vid_clk)
 
 .. chain table end
 
@@ -1179,7 +1256,7 @@ the chains cross between the three domains through their lockup latches.
 The constraints give the tester 16 ns after the rising edge to bring the scan inputs and scan
 enable, and 16 ns before the next rising edge to strobe the scan outputs. A chain of L flops
 shows its first scan-in bit at its scan-out pad after L rising edges, so each load and unload
-takes 695 cycles (27.8 us) with the chains of run 18.
+takes 695 cycles (27.8 us) with the chains of run 22.
 
 For capture, set ``vid_de`` low, pulse the clocks one domain at a time, as the specification sets
 so that the crossings between domains keep their functional bounds, and raise ``vid_de`` again for
@@ -1378,10 +1455,14 @@ Known limits
 * The release status is given in the README, section Status.
 * The gate-level MBIST and scan simulations run without delays. Scan capture and the hold margins
   of the lockup latches are held by the sign-off's shift and capture modes, not simulated.
-* The constraints count the SPI input budget of 45 ns from the rising SCLK edge, while a mode 0
-  host changes ``spi_mosi`` at the falling edge, 50 ns after it. Run 18 had 49.80 ns of setup slack
-  on ``spi_mosi``, so the chip still takes data that is valid at the pins 44.8 ns after the falling
-  edge, but the budget does not describe such a host.
+* At 20 MHz ``jtag_tdo`` meets its budget only against the next falling TCK edge, so the chip must
+  be the last device of a JTAG chain, or TCK must be slowed for a device after it (see Timing at
+  the pins).
+* The sign-off's electrical check adds the tri-state TDO pad's own pin capacitance (0.32 to
+  0.35 pF by corner) to the 10 pF board load and compares the sum with the pad's delay tables,
+  which end at 10 pF for every tri-state pad of the kit. Every capacitance item therefore fails on
+  ``jtag_tdo`` alone. The item is listed as a tool row in ``signoff/pending``, and
+  ``scripts/check_tdo_pad_load.py`` stands in for it.
 * The Liberty views leave out path exceptions with ``-through`` or ``-to``, so they can be tighter
   than the chip.
 * The specification gives no I/O supply voltage, no order or ramp for the supplies, and no duty

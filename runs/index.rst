@@ -184,6 +184,24 @@ beside this table.
      - as run 17
      - 0 (DRC deck without the kit's extra rules)
      - 724,579
+   * - 21
+     - release 1.1 netlist, SPI fence, panel RAM west as in release 1.0 (TCON_PANEL_EAST=0), to the
+       finished layout; sign-off slack, electrical, clocks and power
+     - +1.061 (sign-off)
+     - 0
+     - +0.104 (sign-off, fast)
+     - not run
+     - 0 (router)
+     - not measured
+   * - 22
+     - as run 21 with the panel path along the data flow; kept, and rebuilt byte for byte by the
+       builds after it
+     - +0.766 (sign-off)
+     - 0
+     - +0.110 (sign-off, fast)
+     - not run
+     - 0 (router)
+     - 721,380 (sign-off)
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -192,9 +210,10 @@ stage on the routed database", "Run 14: make signoff from a clean checkout", "Ru
 clock lead at the tree" and "Run 16: make signoff from a clean checkout, final layout", "Run 16:
 answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netlist" and "Run 17:
 first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST and scan shift on
-the final netlist", and "Runs 19 and 20: clean checkout, sign-off and release".
+the final netlist", "Runs 19 and 20: clean checkout, sign-off and release", and "Runs 21 and 22: SPI receive
+fence, tri-state TDO and the panel path".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
-later runs to it within 2%. It was last written on run 18's layout, in two runs (``--only
-size,placement,routing,slack,exceptions,constrained`` and ``--only bench,power,goals``), and
-runs 19 and 20 passed the record check against it.
+later runs to it within 2%. It was last written on run 22's layout, rebuilt by ``make gds`` in the main build, in one run
+(``--only bench,size,placement,routing,parasitics,slack,power,exceptions,constrained,goals``).
+Release 1.0's figures, from run 18, are in the file's history at commit 56a3e00.
