@@ -148,7 +148,7 @@ prepare $name edit_copy tests/cases/floorplan_macro_flipped.sed $placed "$input"
     'check_floorplan: orientation u_core\.u_solver\.u_coef_ram0\.g_512x64\.u_macro: FAIL \(FS, expected N\)' \
     -- make -f flow/flow.mk check-floorplan LAYOUT_WORK="$cases/$name"
 
-# Floorplan: chain 0 made 20 flops longer with the head of chain 1
+# Floorplan: chain 0 made 20 flops longer with the first 20 directly linked flops of chain 1
 name=floorplan-chain-balance
 input=$cases/$name/placed.def
 prepare $name python3 tests/cases/make_cases.py chain-splice --def $placed --report $chain_report \

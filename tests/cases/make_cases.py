@@ -92,14 +92,35 @@ def chain_splice(args):
                  if pin == "SCD" and masters.get(inst, "").startswith("sg13g2_sdf")] if index is not None else []
         return loads[0] if len(loads) == 1 else None
 
-    # Take the moved flops from the head of the donor chain
-    taker, donor = chains[args.taker]["head"], chains[args.donor]["head"]
-    moved = [donor]
+    def next_in_chain(inst):
+        """The next scan flop along the chain, through a lockup latch, and whether the link is direct."""
+        following = next_flop(inst)
+        if following is not None:
+            return following, True
+        index = pin_net.get((inst, "Q"))
+        if index is None:
+            return None, False
+        latches = [load for load, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", nets[index])
+                   if pin == "D" and "lockup" in load]
+        if len(latches) != 1:
+            return None, False
+        return next_flop_from(latches[0]), False
+
+    def next_flop_from(latch):
+        index = pin_net.get((latch, "Q"))
+        loads = [inst for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", nets[index])
+                 if pin == "SCD" and masters.get(inst, "").startswith("sg13g2_sdf")] if index is not None else []
+        return loads[0] if len(loads) == 1 else None
+
+    # Take the moved flops from the first run of direct links in the donor chain, from its head on
+    taker = chains[args.taker]["head"]
+    moved = [chains[args.donor]["head"]]
     while len(moved) <= args.count:
-        following = next_flop(moved[-1])
+        following, direct = next_in_chain(moved[-1])
         if following is None:
-            fail(f"chain {args.donor} has no direct scan link after {moved[-1]}")
-        moved.append(following)
+            fail(f"chain {args.donor} has no scan link after {moved[-1]}")
+        moved = moved + [following] if direct else [following]
+    donor = moved[0]
     rest = moved.pop()
     taker_next = next_flop(taker)
     if taker_next is None:
