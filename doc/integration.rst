@@ -996,7 +996,7 @@ Power was simulated at the typical corner (1.20 V, 25 C) with the activity of tw
 runs. MBIST, with March C- on all 11 macros at once, is the heavier workload, so the sign-off's
 power and IR checks run on it.
 
-.. list-table:: Power at the typical corner (run 18)
+.. list-table:: Power at the typical corner (run 23)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1005,19 +1005,19 @@ power and IR checks run on it.
      - Functional
      - Source
    * - Total power
-     - 74.69 mW
-     - 44.81 mW
+     - 75.11 mW
+     - 45.23 mW
      - sign-off power check
    * - Macros
      - 37.12 mW
      - 2.74 mW
      - sign-off power check
    * - Clock network
-     - 7.74 mW
-     - 8.88 mW
+     - 8.01 mW
+     - 9.23 mW
      - sign-off power check
    * - Pad cells
-     - 10.63 mW
+     - 10.70 mW
      - 9.82 mW
      - sign-off power check
    * - Window
@@ -1032,7 +1032,7 @@ and 180 fields/s they are idle for most of each field.
 The static IR drop is limited to 2% of the supply at 1.25 times the power of the heavier workload,
 which is 1.6% at the simulated power.
 
-.. list-table:: Static IR drop (run 18)
+.. list-table:: Static IR drop (run 23)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -1041,24 +1041,24 @@ which is 1.6% at the simulated power.
      - Share of 1.20 V
      - Source
    * - MBIST, VDD
-     - 4.42 mV
-     - 0.368%
+     - 4.39 mV
+     - 0.366%
      - sign-off ir check
    * - MBIST, VSS
      - 3.50 mV
      - 0.292%
      - sign-off ir check
    * - MBIST at 1.25 times its power, VDD
-     - 5.52 mV
-     - 0.460% (limit 2%)
+     - 5.49 mV
+     - 0.458% (limit 2%)
      - IR script
    * - Functional, VDD
-     - 2.71 mV
-     - 0.226%
+     - 2.56 mV
+     - 0.214%
      - sign-off ir check
    * - Functional, VSS
-     - 2.11 mV
-     - 0.176%
+     - 2.09 mV
+     - 0.174%
      - sign-off ir check
 
 The core grid is fed from the 12 core supply pads through a core ring and a grid on TopMetal1 and
@@ -1383,10 +1383,11 @@ SPI are dropped (reads return 0). Register access over SPI keeps working.
 FAIL, FAIL_ADDR, FAIL_MACRO and ANY_FAIL read 0 while DONE is 0. DONE and the fail fields hold
 until the next start and stay stable while the TAP captures them. ``jtag_trst_n`` low during a run
 stops it at the next element boundary, a TAP reset through TMS leaves it running, and ``rst_n``
-aborts it and clears the status. In the simulation of run 18's routed netlist a clean run read
-DONE at the first poll 46.7 us after START, with FAIL at 0, and a stuck cell placed in each macro
-in turn set that macro's FAIL bit and address (see the run record "Run 18: MBIST and scan shift on
-the final netlist").
+aborts it and clears the status. In the simulation of run 23's routed netlist (the layout of run 22)
+a clean run read DONE at the first poll 46.7 us after START, with FAIL at 0, and a stuck cell placed
+in each macro in turn set that macro's FAIL bit and address. The same runs found ``jtag_tdo`` at
+high impedance in every TAP state outside Shift-IR and Shift-DR and driven in both (see the run
+record "Runs 23 to 25: release 1.1 from clean checkouts").
 
 
 Hand-off views
@@ -1409,29 +1410,29 @@ session also writes the abstract, the netlist and the constraints. None of the v
    * - GDS with seal ring and fill
      - ``views``
      - ``tcon_chip.gds``
-     - run 19
+     - run 23
    * - LEF abstract
      - ``views``
      - ``tcon_chip.lef``
-     - run 19
+     - run 23
    * - Liberty, slow and fast
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.lib``, ``tcon_chip_fast_1p32V_m40C.lib``
-     - run 19
+     - run 23
    * - Netlist
      - ``views``
      - ``tcon_chip.v``
-     - run 19
+     - run 23
    * - SPEF, three corners
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.spef``, ``tcon_chip_typ_1p20V_25C.spef``,
        ``tcon_chip_fast_1p32V_m40C.spef``
-     - run 19
+     - run 23
    * - SDC, five modes
      - ``views``
      - ``tcon_chip_func.sdc``, ``tcon_chip_mbist.sdc``, ``tcon_chip_tap.sdc``,
        ``tcon_chip_shift.sdc``, ``tcon_chip_capture.sdc``
-     - run 19
+     - run 23
 
 Each SDC holds one mode's constraints written out flat for the routed chip, with propagated
 clocks, so it needs none of the project's constraint files. The parasitics are extracted with the
@@ -1440,8 +1441,8 @@ for slow and 12% lower for fast, which are the sign-off's maximum and minimum RC
 resistances are taken from the technology LEF. The timing views come from the functional
 constraints, and the LEF abstract blocks every layer in use over the die.
 
-The views were written by ``make signoff`` of run 19 from a clean checkout, whose routed layout is
-byte for byte that of run 18, in 13 files and about one minute. The timing of the views against
+The views were written by ``make signoff`` of run 23 from a clean checkout, whose routed layout is
+byte for byte that of run 22, in 13 files and under a minute. The timing of the views against
 the sign-off was compared once, on run 16's layout: with its own slow SPEF and functional SDC it
 gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner, against +0.797 ns and
 +0.399 ns in the sign-off. The extraction of the views found 2.4% more capacitance on the signal

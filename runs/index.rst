@@ -202,6 +202,32 @@ beside this table.
      - not run
      - 0 (router)
      - 721,380 (sign-off)
+   * - 23
+     - make signoff from a clean checkout (commit fae4e14): SIGNOFF OPEN on the TDO pad's load
+       (tool row), own checks 11 of 11, bad-input cases 17 of 18 (one generator)
+     - +0.766 (sign-off)
+     - 0
+     - +0.110 (sign-off, fast)
+     - as run 22
+     - 0 (router and DRC deck)
+     - 721,380
+   * - 24
+     - release run on run 23's build: SIGNOFF FAIL on the open item alone
+     - +0.766 (sign-off)
+     - 0
+     - +0.110 (sign-off, fast)
+     - as run 22
+     - 0 (DRC deck without the kit's extra rules)
+     - 721,380
+   * - 25
+     - make signoff from a clean checkout (commit 3e92a35, release 1.1): SIGNOFF OPEN on the TDO
+       pad's load (tool row), own checks 11 of 11, bad-input cases 18 of 18
+     - +0.766 (sign-off)
+     - 0
+     - +0.110 (sign-off, fast)
+     - as run 22
+     - 0 (router and DRC deck)
+     - 721,380
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -211,7 +237,7 @@ clock lead at the tree" and "Run 16: make signoff from a clean checkout, final l
 answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netlist" and "Run 17:
 first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST and scan shift on
 the final netlist", "Runs 19 and 20: clean checkout, sign-off and release", and "Runs 21 and 22: SPI receive
-fence, tri-state TDO and the panel path".
+fence, tri-state TDO and the panel path" and "Runs 23 to 25: release 1.1 from clean checkouts".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. It was last written on run 22's layout, rebuilt by ``make gds`` in the main build, in one run

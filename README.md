@@ -11,89 +11,122 @@ The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 
 ![Routed chip](doc/figures/tcon_routed.png)
 
-The picture shows the routed chip of run 18 without the top-metal grid: the pad ring, the four
-rows of macros and the solver band (upper) and pixel band (lower) between them.
+The picture shows the routed chip of release 1.1 (run 22) without the top-metal grid: the pad
+ring, the four rows of macros, the solver band (upper) and pixel band (lower) between them, and
+the SPI receive fence (grey) in the north channel.
 
 ## Status
 
-**Release 1.0** is commit 56a3e00. `signoff run signoff/tcon.toml --release` on the build of `make signoff`
-from a fresh clone of that commit ended in **SIGNOFF PASS** (run 20: 29 checks passed; lock,
-frozen, rebuilt, levels and faults not applicable), as did the whole sign-off of that `make
-signoff` (run 19), whose own checks (10 of 10) and bad-input cases (16 of 16) also passed.
-Release 1.0 is signed off, and `signoff/pending` is empty. Later commits change only CI's
-equivalence job, which now proves the placed netlist through the synthesized one, and the
-documents.
+**Release 1.1** is commit 3e92a35. `make signoff` from a fresh clone of that commit (run 25)
+ended in **SIGNOFF OPEN**: 28 checks passed and one, electrical, is open on a single
+`tool:` row of `signoff/pending` (below); lock, frozen, rebuilt, levels and faults were not
+applicable. Its own checks passed 11 of 11 and its bad-input cases 18 of 18.
+`signoff run signoff/tcon.toml --release` on the build of run 23, `make signoff` from a fresh clone
+of commit fae4e14, whose routed layout is the same byte for byte and whose commit differs only in
+one bad-input generator, ended in **SIGNOFF FAIL** (run 24: 28 checks passed, electrical failed),
+because the release bars fail an open item. Release 1.1 is therefore not signed off. Release 1.0,
+commit 56a3e00, is signed off (runs 19 and 20, SIGNOFF PASS) and still builds from its commit.
 
-The figures below come from the release run (run 20) on the build of run 19, `make signoff` from
-a fresh clone of commit 56a3e00 with `build/` linked to an empty folder, unless a row names
-another source. The routed layout of run 19 is byte for byte that of run 18, which decided the
-last change to the flow (see `runs/`).
+Release 1.1 changes three things from release 1.0:
 
-The solver has N = 2 MAC lanes. With the same synthesis settings N = 2 gives 36,636 logic cells
-and N = 4 gave 39,412, so N = 2 comes nearest the planned 32,000 and the specification's planned
-size is corrected to 36,636. N = 3 would overflow the coefficient RAMs and N above 4 cannot close
-the 5-cycle zone update (see the specification, section Solver). The routing layer requirement
-(signal routing on Metal1 to Metal5) is checked by `scripts/check_route_layers.py`, one of the
-own checks that `make signoff` runs, since the sign-off's limits no longer carry that rule.
+* **SPI input timing.** A mode 0 host changes `spi_mosi` and `spi_cs_n` at the falling SCLK
+  edge, so the 45 ns input budget now counts from that edge in the functional, MBIST and TAP
+  modes, which leaves 5 ns to the sampling edge. Every `spi_sclk` register and the logic that
+  feeds only them is fenced next to the SPI pads (`flow/place_regions.tcl`). `spi_mosi` keeps
+  +1.434 ns of setup at slow and `spi_cs_n` +2.561 ns of recovery, where release 1.0's placement
+  missed by about 0.2 ns against this edge.
+* **TDO.** `jtag_tdo` is high impedance outside Shift-IR and Shift-DR, as IEEE 1149.1 requires,
+  through the kit's tri-state pad `sg13g2_IOPadTriOut30mA`, enabled on the falling TCK edge with
+  the data. The testbench and the gate-level TAP, reset and scan benches check TDO in every TAP
+  state. This is the RTL change of release 1.1, frozen at commit a9e7978 (38,976 cells at
+  synthesis, 5,606 registers; 0.660 mm2 of cells with scan at global placement, which gives 55.8%
+  in the unchanged core).
+* **Panel path.** The panel RAM stands at the east end of its row, and the 13 panel output
+  registers at the core's east edge by their pads. The outputs now leave within 0.161 ns of each
+  other against `pnl_clk` at slow (2.187 ns in the old arrangement) and keep +0.942 ns of hold at
+  fast (+0.415 ns). Both layouts are compared in `runs/run21-panel-path.rst` (runs 21 and 22).
+
+The open item: the sign-off's electrical check adds the tri-state pad's own pin capacitance
+(0.32 to 0.35 pF) to the specified 10 pF board load and holds the sum to the pad's delay tables,
+which the kit ends at 10 pF for every tri-state pad. Each capacitance item therefore fails on
+`jtag_tdo` alone, by 3.5%. No tri-state pad of the kit avoids it and a driven pad would break
+IEEE 1149.1, so it stays open as a `tool:` row, and `scripts/check_tdo_pad_load.py`, one of the
+own checks of `make signoff`, stands in: it confirms from the sign-off's reports that no other
+pin fails and that the board load itself lies within the pad's tables.
+
+The figures below come from the whole sign-off of run 23, unless a row names another source.
+Its routed layout is byte for byte that of runs 22 and 25; run 22 decided the layout (see `runs/`).
+
+The solver has N = 2 MAC lanes, chosen in release 1.0 by the size rule (36,636 logic cells against
+39,412 for N = 4). The routing layer requirement (signal routing on Metal1 to Metal5) is checked
+by `scripts/check_route_layers.py`, one of the own checks, since the sign-off's limits carry no
+such rule.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, five modes, slow corner, 5% OCV | slack >= 0 at 8.333 ns | +0.981 ns | sign-off slack check |
-| Hold, five modes, slow and fast | slack >= 0 | +0.127 ns (fast corner, every mode) | sign-off slack check |
-| Slew, capacitance, fanout | Liberty, SDC, fanout 8 | pass, 46 of 46 | sign-off electrical check |
-| Clock-pin slew at typical | 150 ps | 62 ps | sign-off clocks check |
+| Setup, five modes, slow corner, 5% OCV | slack >= 0 at 8.333 ns | +0.766 ns (pixel-path reset recovery) | sign-off slack check |
+| Hold, five modes, slow and fast | slack >= 0 | +0.110 ns (fast corner, every mode) | sign-off slack check |
+| Slew, capacitance, fanout | Liberty, SDC, fanout 8 | 31 of 46 pass; the 15 capacitance items fail on the TDO pad alone (open, tool row) | sign-off electrical check, TDO pad-load own check |
+| Clock-pin slew at typical | 150 ps | 59 ps | sign-off clocks check |
 | Port budgets, every mode | as the limits | pass, 50 of 50 | sign-off sdc check |
 | Clock-domain crossings | every crossing listed with its scheme | 26 of 26 | sign-off crossings check |
-| Core utilization at RTL freeze | 56% | 56.0% (0.663 mm2 of cells, 1.046 mm2 of macros); 56.9% placed | flow/freeze_area.tcl, placement report |
-| Outline (goal die_area_um2) | <= 6,170,256 um2, never grows | 6,091,024 um2: die 2468 um, core 1747.2 x 1750.14 um | sign-off goals check |
+| Core utilization at RTL freeze | 56% | 55.8% for the 1.1 freeze netlist (0.660 mm2 of cells, 1.046 mm2 of macros); 56.9% placed | flow/freeze_area.tcl, placement report |
+| Outline (goal die_area_um2) | <= 6,091,024 um2, never grows | 6,091,024 um2: die 2468 um, core 1747.2 x 1750.14 um | sign-off goals check |
 | Solver rate (goal solve_rate) | <= 0.0625 | 0.039 (13,352 cycles a solve, N = 2) | sign-off goals check, testbench workload |
-| Planned size (cells) | 36,636 logic cells planned, 64,000 at most | 38,970 cells at synthesis (36,636 logic cells) | synthesis, sign-off size check |
-| Static IR drop at 1.25 times power | 2% | 0.46% on VDD at 1.25 times the MBIST power (0.368% at 74.69 mW) | sign-off ir check and the IR script |
-| Routing layers | signal routing on Metal1 to Metal5 | all 46,339 routed signal nets on Metal1 to Metal5 | route-layer own check |
-| Scan chains | 8, lengths within 2% | 693 to 695 (0.29%), 5,553 flops, 21 lockup latches; every chain shifts through | floorplan check and scan shift simulation |
+| Planned size (cells) | 36,636 logic cells planned, 64,000 at most | 38,945 cells at synthesis (36,515 logic cells) | sign-off size check |
+| Static IR drop at 1.25 times power | 2% | 0.458% on VDD at 1.25 times the MBIST power (0.366% at 75.11 mW) | sign-off ir check and the IR script |
+| Routing layers | signal routing on Metal1 to Metal5 | all 45,727 routed signal nets on Metal1 to Metal5 | route-layer own check |
+| Scan chains | 8, lengths within 2% | 693 to 695 (0.29%), 5,553 flops, 17 lockup latches; every chain shifts through, and TDO stays at high impedance | floorplan check and scan shift simulation |
 | Hold buffers | < 8% of standard-cell area | 0.68% | hold-buffer check |
-| SRAM clock lead (plan) | about 0.5 ns | 0.562 to 0.725 ns to the earliest capture flop | SRAM clock check |
-| MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported | MBIST simulation |
-| Control outputs after reset | no X | none | four-state reset simulation (RTL, synthesized and routed) |
+| SRAM clock lead (plan) | about 0.5 ns | 0.544 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
+| MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported; TDO judged in every TAP state | MBIST simulation |
+| TDO in every TAP state | high impedance outside Shift-IR and Shift-DR | as specified in the RTL testbench and the gate-level TAP, reset and scan runs | testbench +test=jtag, own simulations |
+| Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,577 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 98.6% lines, 96.1% branches; 27 of 30 and 18 of 20 | sign-off bench, coverage and mutants checks |
-| Equivalence | proved | netlist and RTL proved equal; in CI the placed netlist with scan is proved through the synthesized netlist | sign-off equiv and rtl checks, CI |
-| DRC, LVS | no marker | 0 markers, density included; LVS clean | sign-off drc and lvs checks |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 29.3 s; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20 | sign-off bench, coverage and mutants checks |
+| Equivalence | proved | netlist and RTL proved equal; the placed netlist with scan is proved through the synthesized netlist | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
+| DRC, LVS | no marker | 0 markers with the kit's extra rules and density; LVS 28 of 28 | sign-off drc and lvs checks |
 
-Power at the typical corner is 74.69 mW in the MBIST window (March C- on all 11 macros,
-37.1 mW of it in the macros) against 44.81 mW for the functional workload in its window of
+Power at the typical corner is 75.11 mW in the MBIST window (March C- on all 11 macros,
+37.1 mW of it in the macros) against 45.23 mW for the functional workload in its window of
 active video. MBIST is therefore the heavier workload, and the sign-off's power and IR checks
 are run on it, while a second run takes the functional workload for the comparison.
 
 The last violations of a layout are repaired by a scripted ECO stage on the routed database
-(see `tools/README.rst`). On the final layout it resized one repair chain whose capacitance the
-sign-off read 10% higher than the flow (run 17), since the stage keeps 15% of each slew and
-capacitance limit in hand; setup and hold were within its margins.
+(see `tools/README.rst`), which keeps 15% of each slew and capacitance limit in hand and runs two
+rounds. On the final layout it repaired one pin near its limit and cost 0.26 ns of the flow's
+setup estimate, which the sign-off still reads as +0.766 ns.
 
 Limits of what was run, and known weaknesses:
 
+* Release 1.1 is not signed off: the electrical check is open on the TDO pad's load (above).
+* At 20 MHz `jtag_tdo` meets its budget only against the next falling TCK edge, so the chip must
+  be the last device of a JTAG chain; sampled on the next rising edge, as a following device
+  would, its setup slack is -1.991 ns at slow (integration notes, section Timing at the pins).
+* The chip's worst setup path, +0.766 ns, is the recovery of the pixel-path reset through a chain
+  of about 40 repair buffers. It moved there from the solver's reset (+1.061 ns in run 21) when
+  the panel RAM moved east.
 * The gate-level checks run without delays, so lockup-latch hold margins and scan capture are
   not simulated; shift and capture timing is held by the sign-off in those modes.
 * Only the workload run exercises real spread profiles; the other runs use identity spreads and
   few lit zones to keep SPI table loading short.
-* The sign-off's rtl check compares with test_mode at 0, and 515 of 18,944 compare points rest on
-  20,000 random cycles rather than a proof.
-* The 12 testbench runs took 30.9 s in the release run and about 33 to 37 s alone, but 48 s once
-  with the machine heavily loaded (the record run of run 18), against the plan's 40 s.
 * The reset sweeps of +test=resets see LED transfers of zeros only, because every reset clears
   the field valid bits. The random start of that run relies on the simulator's random reset, and
   the testbench gives each asynchronous reset an edge, because the simulator applies one only on
   an edge.
-* Of run 16's seven surviving mutants (answered in `runs/`), 111 is now caught by a check that
-  `pnl_data` is 0 outside DE and 98 by the two-lane schedule; 4, 5, 22, 109 and 112 are argued
-  equivalent from the RTL, not proved, and survive in the release run too.
-* CI's direct proof of the two-lane placed netlist against the RTL left 13 bits of the solver's
-  target register undecided after an hour, so CI proves the placed netlist through the
-  synthesized one (the same one-way claim, in two steps of 13 s and 3 s). CI with coverage took
-  23.5 minutes on 6 cores, over the aim of 20.
-* The release run left out the kit's extra DRC rules, as the sign-off does for a release of over
-  10,000 cells; the whole run of `make signoff` in run 19 ran them, with no marker. Both runs
-  count no marker inside the kit's pad and macro cells (962 where a bond pad meets its I/O cell).
+* The mutants that survive are those of release 1.0 (4, 5, 22, 109 and 112), answered in
+  `runs/run16-mutants.rst` and argued equivalent from the RTL, not proved.
+* CI's direct proof of the placed netlist against the RTL left 13 bits of the solver's target
+  register undecided in release 1.0, so CI proves the placed netlist through the synthesized one
+  (the same one-way claim, in two steps). Both equivalence jobs read the tri-state TDO pad as its
+  value and its enable. A CI trial on 4 cores took 43 minutes in the bench and function steps
+  alone, over the aim of 20 minutes.
+* The layout flow reads `build/` whatever `BUILD` says, while the synthesis rules honour `BUILD`;
+  a CI trial that set `BUILD` failed its layout steps for that reason (`runs/run23-release.rst`).
+* The ECO stage's third round stopped the router's repair with an internal error on both layouts
+  of the SPI fence, after the second round had been taken back, so the stage runs two rounds.
+* The release run leaves out the kit's extra DRC rules, as the sign-off does for a release of over
+  10,000 cells; the whole run of `make signoff` ran them, with no marker.
 * The clock-tree slew script of the plan applies only where the constraints limit clock-path
   slew. They do not, so the own check only confirms that no constraints file does.
 * The SRAM clock check fails a macro only when it is clocked after its capture flops; the
@@ -101,12 +134,9 @@ Limits of what was run, and known weaknesses:
   delay-cell master. The floorplan and chain check reads the placed DEF, before the clock tree
   and repair. The IR script judges the heavier run's drop only.
 
-RTL freeze is declared at commit ba7e11a, the commit that set the solver's lanes to N = 2
-by the size rule (the first freeze, with N = 4, was d73f76b). The outline was set from 56% core
-utilization on the freeze netlist, measured by `flow/freeze_area.tcl` (standard cells with scan
-at global placement, without buffers and ties, and the macros, over the core): core 1747.2 x
-1750.14 um, die 2468 um square, die area 6,091,024 um2 (was 6,170,256 um2). Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL freeze of release 1.1 is commit a9e7978, which lands the TDO change; release 1.0's freeze
+was ba7e11a. The outline is release 1.0's and never grows. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Building and testing
 
@@ -117,9 +147,10 @@ The test command is
 which runs the chip testbench on the RTL, the sign-off command's lock, design, bench, coverage
 and mutant checks, synthesis, the layout flow through placement, the placed-design gate, the
 floorplan check, the equivalence of the placed netlist with the RTL and the early constraint
-checks in every mode. It passed from a fresh clone with an empty HOME at commit 88b560d (9 of 9 steps, 23.5
-minutes on 6 cores, of which 20 minutes in the sign-off function step with coverage and mutants),
-which is over the aim of 20 minutes. `make test` runs the testbench alone (12 runs, about 35 s).
+checks in every mode. At the landing of release 1.0 it passed in 21 minutes. For release 1.1 a
+trial from a fresh clone of commit fae4e14 with an empty HOME on 4 cores passed every step, the
+layout steps after a repeat with the default build folder (see `runs/run23-release.rst`); its
+bench and function steps alone took 43 minutes on 4 cores, over the aim of 20 minutes. `make test` runs the testbench alone (12 runs, about 35 s).
 `make gds` builds the chip from a clean checkout to the GDS in about 25 minutes on 8 cores, most
 of it in the metal fill, and `make views` writes the hand-off views (GDS, LEF, Liberty at slow
 and fast, netlist, SPEF at the three sign-off corners and an SDC for each mode; see the
