@@ -4,6 +4,10 @@
 set_load 10.0 [all_outputs]
 set_input_transition 1.0 [all_inputs]
 
+# Load TDO with 9.5 pF of board
+# The kit characterises its tri-state pads up to 10 pF in all, their own 0.35 pF included.
+set_load 9.5 [get_ports jtag_tdo]
+
 source /opt/signoff/sdc.tcl
 set test_timing [expr {$constraint_mode in {shift capture}}]
 

@@ -220,7 +220,7 @@ and ``jtag_tdo``, which uses the tri-state ``sg13g2_IOPadTriOut30mA`` (Tri30). E
      - jtag_tck
      - Tri30
      - N
-     - TAP data out, changes on the falling TCK edge, high impedance outside Shift-IR and Shift-DR
+     - TAP data out, changes on the falling TCK edge, high impedance outside Shift-IR and Shift-DR, board load at most 9.5 pF
      -
 
 Because ``spi_miso`` is always driven, the chip needs a MISO line of its own on the SPI bus. In scan, a test-mode use
@@ -267,7 +267,9 @@ instruction loaded) is set.
      - 16 ns
      - 16 ns
 
-Every output drives a 10 pF board load.
+Every output may drive a board load of up to 10 pF, except ``jtag_tdo``, which may drive up to
+9.5 pF. The kit characterises its tri-state pads for at most 10 pF at the pad, and the pad's own
+pin takes 0.35 pF of that, so 9.5 pF leaves 0.15 pF to spare.
 
 
 Video and panel

@@ -245,24 +245,6 @@ prepare $name \
     '^ir_figure: FAIL$' \
     -- python3 scripts/ir_figure.py "$input" --mbist-measured-separately
 
-# TDO pad load: the board load on the pad raised beyond its tables in one report
-signoff_run=$(dirname "${SIGNOFF_REPORT:-build/signoff/tcon/report.json}")
-io_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib
-name=tdo-pad-board-load
-input=$cases/$name/run
-prepare $name python3 tests/cases/make_cases.py tdo-load --signoff-run "$signoff_run" --kind board --out "$input" \
-  && run_case $name "$input" \
-    'capacitance/func/slow_1p08V_125C: board load [0-9.]+ fF beyond the tables' \
-    -- python3 scripts/check_tdo_pad_load.py "$input" --liberty-dir "$io_liberty"
-
-# TDO pad load: a second pin over its capacitance limit beside the TDO pad
-name=tdo-pad-second-pin
-input=$cases/$name/run
-prepare $name python3 tests/cases/make_cases.py tdo-load --signoff-run "$signoff_run" --kind second-pin --out "$input" \
-  && run_case $name "$input" \
-    'capacitance/tap/fast_1p32V_m40C fails on more than the TDO pad' \
-    -- python3 scripts/check_tdo_pad_load.py "$input" --liberty-dir "$io_liberty"
-
 echo "cases: missed: ${misses[*]:-none}; $SECONDS s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

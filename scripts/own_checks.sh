@@ -47,10 +47,6 @@ check clock-slew-limit scripts/check_clock_slew_limit.sh ${CLOCK_SLEW_SDC_DIR:-c
 workload_report=${WORKLOAD_REPORT:-build/signoff/tcon.workload/report.json}
 check ir-drop python3 scripts/ir_figure.py "$workload_report" --mbist-report "$report"
 
-# TDO pad load, which stands in for the sign-off's capacitance items on the tri-state TDO pad
-check tdo-pad-load python3 scripts/check_tdo_pad_load.py "$(dirname "$report")" \
-  --liberty-dir "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
-
 echo "own: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

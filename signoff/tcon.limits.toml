@@ -100,7 +100,14 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
-# board load on every output
+# board load on TDO: the kit's tri-state pads are characterised up to
+# 10 pF, which counts the pad's own 0.35 pF, so the board may add 9.5 pF
+[[timing.port]]
+name = ["jtag_tdo"]
+modes = ["func", "mbist", "tap", "shift", "capture"]
+load_ff = 9500.0
+
+# board load on every other output
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist", "tap", "shift", "capture"]

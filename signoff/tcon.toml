@@ -75,7 +75,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Output pads into the board load
 [[timing.macro_pin]]
 name = ["*.g_16ma.u_cell/pad", "*.g_30ma.u_cell/pad", "u_pad_jtag_tdo.u_cell/pad"]
-reason = "The output pads' Liberty capacitance limits (0.7 to 2.6 pF) lie below the 10 pF board load that the specification sets, while their delay tables reach past it; each pad is held to its tables' range instead."
+reason = "The output pads' Liberty capacitance limits (0.7 to 2.6 pF) lie below the board load that the specification sets (10 pF, and 9.5 pF on jtag_tdo), while their delay tables reach past it; each pad is held to its tables' range instead."
 
 # Scan, added by the layout flow
 [[inserted]]

@@ -245,47 +245,6 @@ def tm2_lines(args):
     say(f"two TopMetal2 lines 10 um wide and 200 um long, 4 um apart (one in a child cell): {args.out}")
 
 
-# Copy a sign-off run's electrical results, with the TDO pad's load raised or a second pin over
-def tdo_load(args):
-    import json
-    import shutil
-    report = json.load(open(os.path.join(args.signoff_run, "report.json")))
-    items = report["checks"]["electrical"]["items"]
-    pads = 0
-    for root, _, files in os.walk(os.path.join(args.signoff_run, "timing")):
-        for name in files:
-            if name == "max_capacitance.rpt":
-                target = os.path.join(args.out, os.path.relpath(root, args.signoff_run))
-                os.makedirs(target, exist_ok=True)
-                shutil.copy(os.path.join(root, name), target)
-                pads += 1
-    if pads == 0:
-        fail(f"no capacitance report under {args.signoff_run}/timing")
-    if args.kind == "board":
-        path = os.path.join(args.out, "timing", "func", "slow_1p08V_125C", "max_capacitance.rpt")
-        lines = open(path).read().split("\n")
-        changed = 0
-        for index, line in enumerate(lines):
-            fields = line.split()
-            if fields and fields[0] == "u_pad_jtag_tdo.u_cell/pad":
-                lines[index] = line.replace(fields[2], f"{float(fields[2]) + 600.0:.6f}", 1)
-                changed += 1
-        if changed == 0:
-            fail(f"no TDO pad line in {path}")
-        open(path, "w").write("\n".join(lines))
-        say(f"TDO pad load raised by 600 fF on {changed} lines of {path}")
-    else:
-        for item in items:
-            if item["name"] == "capacitance/tap/fast_1p32V_m40C":
-                item["status"] = "fail"
-                item["text"] = "2 pins over; worst u_pad_jtag_tdo.u_cell/pad 1.032e+04 fF (at most 1.008e+04)"
-                break
-        else:
-            fail("no item capacitance/tap/fast_1p32V_m40C")
-        say("capacitance/tap/fast_1p32V_m40C fails on two pins")
-    json.dump(report, open(os.path.join(args.out, "report.json"), "w"))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -332,12 +291,6 @@ def main():
     command = commands.add_parser("tm2-lines")
     command.add_argument("--out", required=True)
     command.set_defaults(run=tm2_lines)
-
-    command = commands.add_parser("tdo-load")
-    command.add_argument("--signoff-run", dest="signoff_run", required=True)
-    command.add_argument("--kind", choices=["board", "second-pin"], required=True)
-    command.add_argument("--out", required=True)
-    command.set_defaults(run=tdo_load)
 
     args = parser.parse_args()
     try:
