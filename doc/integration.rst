@@ -13,8 +13,9 @@ lanes, which take 13 cycles a zone.
 These notes are for you if you design the board or the package, or integrate the chip. The
 pins, registers and SPI frame are defined in the interface specification, and the design in the
 specification. Figures taken from a layout name the run that made them. The final layout of
-release 1.1 is run 22. Figures that still come from run 18 or 19, the layout of release 1.0, name
-that run.
+release 1.1 is run 26. It was laid out from run 22's netlist and floorplan with the 9.5 pF board
+load on ``jtag_tdo``, and its cells moved by 5 um on the median. Figures that still come from
+run 22, or from run 18 or 19, the layout of release 1.0, name that run.
 
 
 Pads
@@ -23,7 +24,7 @@ Pads
 The chip has 60 signal pads, 12 core supply pads (6 VDD, 6 VSS) and 8 I/O supply pads
 (4 IOVDD, 4 IOVSS). Each pad cell has a 70 x 70 um bond pad outside it. The pad script spreads
 the 20 pads of each side evenly, so the bond pads stand on a 90 um pitch. In the routed DEF of
-run 22 the centre of pad n of a side lies 370 + 90 (n - 1) um from the west or south die edge
+run 26 the centre of pad n of a side lies 370 + 90 (n - 1) um from the west or south die edge
 along that side, and 105 um inside the die edge.
 
 Pads are numbered along each side in the order of the pad script: the north and south sides from
@@ -724,8 +725,8 @@ Timing at the pins
 Each interface is timed against its own clock at the pins. An input budget is the time after the
 clock edge at the pin that the board may take to bring the data, and an output budget is the time
 before the capturing edge that the board keeps for itself (trace skew and the receiver's setup).
-The chip owns the rest of the period. Every output drives a board load of 10 pF, and every input
-was timed with a 1.0 ns transition at the pin. The minimum budgets are 0 ns throughout, so an
+The chip owns the rest of the period. Every output was timed with a board load of 10 pF, except
+``jtag_tdo`` with 9.5 pF (see JTAG below), and every input was timed with a 1.0 ns transition at the pin. The minimum budgets are 0 ns throughout, so an
 input must not change before the clock edge at the pin, and the receiver of an output must not
 need hold time beyond the margin in the last column. The sign-off checked these budgets in every
 mode at the three corners, with 0.25 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
@@ -738,44 +739,44 @@ mode at the three corners, with 0.25 ns of setup and 0.05 ns of hold uncertainty
      - Pins
      - Clock and edge
      - Board's part (max)
-     - Worst slack at the pins, setup (slow) / hold (fast), run 22
+     - Worst slack at the pins, setup (slow) / hold (fast), run 26
    * - Video in
      - ``vid_data``, ``vid_de``, ``vid_hsync``, ``vid_vsync``
      - ``vid_clk`` rising, 13.333 ns
      - 5.3 ns after the edge
-     - 3.991 ns / 0.329 ns
+     - 4.286 ns / 0.299 ns
    * - Panel out
      - ``pnl_data``, ``pnl_field``, ``pnl_de``, ``pnl_hsync``, ``pnl_vsync``
      - ``pnl_clk`` rising, 13.333 ns
      - 6.7 ns before the edge
-     - 1.730 ns / 0.942 ns
+     - 1.758 ns / 0.943 ns
    * - LED link
      - ``led_data``, ``led_latch``
      - ``led_clk`` rising, 66.664 ns
      - 30 ns before the edge
-     - 3.714 ns (fast) / 29.271 ns (slow)
+     - 4.135 ns (fast) / 27.926 ns (slow)
    * - SPI in
      - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk`` falling, 100 ns
      - 45 ns after the edge
-     - 1.434 ns / 50.278 ns (``spi_mosi``)
+     - 1.437 ns (``spi_cs_n``, recovery) / 50.199 ns (``spi_mosi``)
    * - SPI out
      - ``spi_miso``
      - ``spi_sclk`` rising, 100 ns
      - 45 ns before the edge
-     - 48.724 ns / 1.848 ns
+     - 48.795 ns / 1.829 ns
    * - JTAG in
      - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
      - ``jtag_tck`` falling, 50 ns
      - 20 ns after the edge
-     - 3.241 ns (``jtag_tms``) / 0.468 ns (``jtag_trst_n``, removal)
+     - 3.274 ns (``jtag_tms``) / 0.518 ns (``jtag_trst_n``, removal)
    * - JTAG out
      - ``jtag_tdo``
      - ``jtag_tck`` falling, 50 ns
      - 20 ns before the edge
-     - 23.009 ns / 2.084 ns
+     - 23.034 ns / 2.095 ns
 
-The slacks come from the sign-off's timing of run 22 at the slow (setup) and fast (hold) corners
+The slacks come from the sign-off's timing of run 26 at the slow (setup) and fast (hold) corners
 in the functional mode. Where a corner is named in the cell, that corner was the worse one. The
 MBIST and TAP modes give the same port slacks. The sign-off's report gives the worst path of each
 endpoint only, and at every endpoint of ``jtag_tms`` and ``jtag_tdi`` another path is the worse
@@ -788,14 +789,14 @@ blanking and field period of 18,432 ``clk`` cycles) are given in the specificati
 timing limits.
 
 **Panel.** ``pnl_clk`` is ``vid_clk`` forwarded through the chip in phase with the panel output
-registers, so the panel data and ``pnl_clk`` leave together. In run 22 the panel RAM stands at the
+registers, so the panel data and ``pnl_clk`` leave together. In run 26 the panel RAM stands at the
 east end of the upper pixel row with the panel FIFO beside it, and the 13 panel output registers
-are fixed at the core's east edge level with their pads. Their outputs leave within 0.161 ns of
+are fixed at the core's east edge level with their pads. Their outputs leave within 0.181 ns of
 each other at the slow corner and 0.069 ns at the fast corner, counted as each output's delay from
-the ``vid_clk`` pin less that of ``pnl_clk`` (``make -f flow/flow.mk panel-path`` on run 22). The
+the ``vid_clk`` pin less that of ``pnl_clk`` (``make -f flow/flow.mk panel-path`` on run 26). The
 budgets leave the board 6.7 ns of the 13.333 ns period for trace skew and the panel's setup, and
 0 ns for its hold. Route ``pnl_clk`` and the 13 panel outputs as one group, because the margin for
-the panel's hold was 0.942 ns at the fast corner in run 22. The panel timing signals follow the
+the panel's hold was 0.943 ns at the fast corner in run 26. The panel timing signals follow the
 input by 28 ``vid_clk`` cycles from the input register to the panel output register. While the
 pixel path is in reset the panel outputs other than ``pnl_clk`` are held low.
 
@@ -817,7 +818,7 @@ modes the 45 ns budget of both inputs therefore counts from the falling SCLK edg
 the SPI pads (see the specification, section Floorplan and clocking). Hold and removal have about
 50 ns of slack, because the inputs change half a period after the rising edge that samples them.
 
-.. list-table:: SPI input slack in the functional mode (run 22)
+.. list-table:: SPI input slack in the functional mode (run 26)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -825,21 +826,21 @@ the SPI pads (see the specification, section Floorplan and clocking). Hold and r
      - Slow corner
      - Fast corner
    * - ``spi_mosi`` setup
-     - 1.434 ns
-     - 2.989 ns
+     - 1.490 ns
+     - 3.007 ns
    * - ``spi_cs_n`` recovery
-     - 2.561 ns
-     - 3.448 ns
+     - 1.437 ns
+     - 2.970 ns
    * - ``spi_mosi`` hold
-     - 50.788 ns
-     - 50.278 ns
+     - 50.562 ns
+     - 50.199 ns
    * - ``spi_cs_n`` removal
-     - 51.210 ns
-     - 50.804 ns
+     - 52.441 ns
+     - 51.360 ns
 
 ``spi_miso`` changes on the rising SCLK edge at which the host samples the bit before, so the host
-samples each bit a full SCLK period after it changed. At the fast corner of run 22 ``spi_miso``
-changed no earlier than 1.848 ns after the rising SCLK edge at the pins. A read has eight dummy
+samples each bit a full SCLK period after it changed. At the fast corner of run 26 ``spi_miso``
+changed no earlier than 1.829 ns after the rising SCLK edge at the pins. A read has eight dummy
 SCLK cycles after the 16-bit address (rising edges 25 to 32), and the chip launches bit b of data
 word w on rising edge 32 + 32w + (31 - b). ``spi_miso`` is always driven and is 0 when it carries
 no read data, so give the chip a MISO line of its own. Keep ``spi_cs_n`` high for at least one
@@ -847,8 +848,8 @@ SCLK period (100 ns) between frames.
 
 **JTAG.** TCK runs at up to 20 MHz. The chip samples ``jtag_tms`` and ``jtag_tdi`` on the rising
 TCK edge, and the host changes them on the falling edge, within 20 ns of it. That leaves the chip
-5 ns, of which run 22 kept 3.241 ns on ``jtag_tms`` and 3.500 ns on ``jtag_tdi`` at the slow
-corner. The release of ``jtag_trst_n`` is timed against the same 5 ns and kept 3.970 ns of
+5 ns, of which run 26 kept 3.274 ns on ``jtag_tms`` and 3.562 ns on ``jtag_tdi`` at the slow
+corner. The release of ``jtag_trst_n`` is timed against the same 5 ns and kept 3.922 ns of
 recovery slack at the TAP's flops.
 
 ``jtag_tdo`` leaves through the tri-state pad ``sg13g2_IOPadTriOut30mA`` and, as IEEE 1149.1
@@ -858,15 +859,19 @@ falling edge after the TAP has left it, and kept at high impedance while ``jtag_
 specification, section JTAG TAP, gives the state of TDO in each TAP state. If your board reads TDO
 outside shifting, it needs a pull resistor on that line.
 
+Keep the board load on ``jtag_tdo`` to 9.5 pF at most. The kit characterises its tri-state pads
+for up to 10 pF at the pad, and the pad's own pin takes 0.32 to 0.35 pF of that, depending on the
+corner. At 9.5 pF the sign-off found 9.85 pF on the pad at the slow corner, within its tables.
+
 ``jtag_tdo`` changes on the falling TCK edge and is sampled by the host on the next falling edge,
-a full TCK period later. The 20 ns output budget counts against that edge, and run 22 kept
-23.009 ns of setup slack on it at the slow corner. The chip must therefore be the last device of
+a full TCK period later. The 20 ns output budget counts against that edge, and run 26 kept
+23.034 ns of setup slack on it at the slow corner. The chip must therefore be the last device of
 the board's JTAG chain, with its TDO going straight to the host. A device after the chip would
 sample TDO on the next rising TCK edge, as IEEE 1149.1 has it in a chain, and at 20 MHz that edge
 comes 25 ns earlier. Against it and the same 20 ns budget the setup slack at the slow corner is
-23.009 - 25.000 = -1.991 ns.
+23.034 - 25.000 = -1.966 ns.
 
-.. list-table:: TDO delay at the slow corner (run 22)
+.. list-table:: TDO delay at the slow corner (run 26)
    :header-rows: 1
    :widths: 70 30
 
@@ -875,21 +880,22 @@ comes 25 ns earlier. Against it and the same 20 ns budget the setup slack at the
    * - TCK input pad (``sg13g2_IOPadIn``)
      - 1.295 ns
    * - TCK clock tree to the TDO flop
-     - 0.463 ns
+     - 0.499 ns
    * - TDO flop, clock to output
-     - 0.437 ns
-   * - Tri-state pad into the 10 pF board load
-     - 4.546 ns
+     - 0.435 ns
+   * - Tri-state pad into the 9.5 pF board load
+     - 4.487 ns
    * - TDO valid at the pin after the falling TCK edge at the pin
-     - 6.741 ns
+     - 6.716 ns
 
-The delays come from ``scripts/tdo_path.tcl``, an OpenSTA run on run 22's routed netlist with the
-sign-off's slow parasitics and the functional constraints, which gives the same 23.009 ns of slack
-as the sign-off. The enable path reaches the pin 0.03 ns earlier than the data. At 20 MHz the
-trace and the setup of a following device must therefore fit in 20 - 1.991 = 18.0 ns of the TCK
+The delays come from ``scripts/tdo_path.tcl``, an OpenSTA run on run 26's routed netlist with the
+sign-off's slow parasitics and the functional constraints, which gives the same 23.034 ns of slack
+as the sign-off. The enable path reaches the pin 0.017 ns earlier than the data. At 20 MHz the
+trace and the setup of a following device must therefore fit in 20 - 1.966 = 18.0 ns of the TCK
 low phase. Otherwise run TCK slower. A low phase of at least 27.0 ns gives them the full 20 ns,
-which is 18.5 MHz with an even duty cycle. Most of the delay is the pad driving 10 pF, and most of
-the rest is the TCK input pad and clock tree.
+which is 18.5 MHz with an even duty cycle. Most of the delay is the pad driving 9.5 pF, and most of
+the rest is the TCK input pad and clock tree. At 10 pF, in run 22, the pad took 4.546 ns and
+the slack against the next rising edge was -1.991 ns.
 
 **Reset and test mode.** ``rst_n`` is asserted asynchronously and released through a synchronizer
 in each clock domain. Its path into the synchronizers is bounded by one ``clk`` period (8.333 ns)
@@ -898,8 +904,8 @@ in the functional modes. ``test_mode`` is a static input, which you tie low on t
 In scan shift and capture the tester clocks ``clk``, ``vid_clk`` and ``spi_sclk`` at 40 ns, and every
 port in its test-mode use has 16 ns of board budget each way, against the clock of its interface.
 There ``spi_mosi`` and ``spi_cs_n`` count from the rising SCLK edge like every other input, and
-the hold slack of ``spi_mosi`` was 0.788 ns at the slow corner and 0.278 ns at the fast corner in
-run 22. JTAG keeps its 20 ns budgets in every mode.
+the hold slack of ``spi_mosi`` was 0.562 ns at the slow corner and 0.199 ns at the fast corner in
+run 26. JTAG keeps its 20 ns budgets in every mode.
 
 
 Power-up, reset and table loading
@@ -1121,12 +1127,12 @@ Scan chains
 The table is written by ``scripts/chain_table.py`` from the chain report of the layout flow
 (``scan_chains.rpt``) and the routed netlist, which the script traces from each scan-out pad back
 to its scan-in pad. Rerun it on the final layout with ``--run`` naming that run and ``--into`` this
-file. Run 22 has 5,553 scan flops and 17 lockup latches, with chains of 693 to 695 flops.
+file. Run 26 has 5,553 scan flops and 17 lockup latches, with chains of 693 to 695 flops.
 
 .. chain table begin
-.. Written by scripts/chain_table.py from the chain report and routed netlist of run 22.
+.. Written by scripts/chain_table.py from the chain report and routed netlist of run 26.
 
-.. list-table:: Scan chains (run 22)
+.. list-table:: Scan chains (run 26)
    :header-rows: 1
    :widths: 7 14 14 8 30 27
 
@@ -1256,7 +1262,7 @@ the chains cross between the three domains through their lockup latches.
 The constraints give the tester 16 ns after the rising edge to bring the scan inputs and scan
 enable, and 16 ns before the next rising edge to strobe the scan outputs. A chain of L flops
 shows its first scan-in bit at its scan-out pad after L rising edges, so each load and unload
-takes 695 cycles (27.8 us) with the chains of run 22.
+takes 695 cycles (27.8 us) with the chains of run 26.
 
 For capture, set ``vid_de`` low, pulse the clocks one domain at a time, as the specification sets
 so that the crossings between domains keep their functional bounds, and raise ``vid_de`` again for
@@ -1459,11 +1465,9 @@ Known limits
 * At 20 MHz ``jtag_tdo`` meets its budget only against the next falling TCK edge, so the chip must
   be the last device of a JTAG chain, or TCK must be slowed for a device after it (see Timing at
   the pins).
-* The sign-off's electrical check adds the tri-state TDO pad's own pin capacitance (0.32 to
-  0.35 pF by corner) to the 10 pF board load and compares the sum with the pad's delay tables,
-  which end at 10 pF for every tri-state pad of the kit. Every capacitance item therefore fails on
-  ``jtag_tdo`` alone. The item is listed as a tool row in ``signoff/pending``, and
-  ``scripts/check_tdo_pad_load.py`` stands in for it.
+* ``jtag_tdo`` may drive at most 9.5 pF of board load, against 10 pF on every other output,
+  because the kit characterises its tri-state pads for 10 pF at the pad, their own 0.35 pF
+  included (see Timing at the pins).
 * The Liberty views leave out path exceptions with ``-through`` or ``-to``, so they can be tighter
   than the chip.
 * The specification gives no I/O supply voltage, no order or ramp for the supplies, and no duty

@@ -30,6 +30,6 @@ source constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Report the data and enable paths to the pin
-report_checks -to [get_ports jtag_tdo] -path_delay max -format full_clock_expanded
+report_checks -to [get_ports jtag_tdo] -path_delay max -format full_clock_expanded -digits 3
 report_checks -from [get_cells u_core.u_jtag_tap.jtag_tdo_en*] -to [get_ports jtag_tdo] \
-  -path_delay max -format full_clock_expanded
+  -path_delay max -format full_clock_expanded -digits 3
