@@ -4,10 +4,13 @@ FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(dir $(FLOW_MK))/..)
 include $(PROJECT_DIR)/tools/layout.mk
 
-LAYOUT_WORK ?= $(PROJECT_DIR)/build/tcon
+# Take the build folder from BUILD, as synthesis does; a relative one lies under the project
+BUILD ?= build
+BUILD_DIR := $(abspath $(if $(filter /%,$(BUILD)),$(BUILD),$(PROJECT_DIR)/$(BUILD)))
+LAYOUT_WORK ?= $(BUILD_DIR)/tcon
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/tcon/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/ihp-sg13g2/tcon/base
-NETLIST ?= build/tcon/synth/tcon_chip.v
+NETLIST ?= $(BUILD_DIR)/tcon/synth/tcon_chip.v
 SDC ?= constraints/flow.sdc
 NUM_CORES ?= 8
 
@@ -154,9 +157,7 @@ placed-netlist:
 
 # Hand-off views of the routed chip: GDS, LEF, Liberty at slow and fast, netlist, SPEF at the three
 # sign-off corners and the constraints of each mode
-# They are taken from the layout in $(BUILD)/tcon when BUILD is given, as the top Makefile gives it,
-# so that a copy of a signed-off layout can be turned into views in a build folder of its own.
-VIEWS_WORK = $(if $(BUILD),$(abspath $(BUILD))/tcon,$(LAYOUT_WORK))
+VIEWS_WORK = $(LAYOUT_WORK)
 VIEWS_RESULTS = $(VIEWS_WORK)/results/ihp-sg13g2/tcon/base
 VIEWS_DIR = $(VIEWS_WORK)/views
 VIEW_MODES = func mbist tap shift capture
