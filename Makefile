@@ -23,7 +23,8 @@ place cts route final: synth
 
 # Constraints against the limits before routing
 early: place
-	signoff run signoff/tcon.toml --early $(BUILD)/tcon/placed.def --out $(BUILD)/signoff/tcon.early
+	signoff run signoff/tcon.toml -D build=$(BUILD) --early $(BUILD)/tcon/placed.def --out $(BUILD)/signoff/tcon.early \
+	  -j $(THREADS)
 
 # Continuous integration: function checks, flow to global placement, equivalence, early checks
 ci:
@@ -42,8 +43,8 @@ views: gds
 # last one if any failed.
 signoff: views
 	status=0; \
-	signoff run signoff/tcon.toml -j $(THREADS) || status=1; \
-	signoff run signoff/tcon.toml -D power_workload=test=workload -D power_mode=func \
+	signoff run signoff/tcon.toml -D build=$(BUILD) --out $(BUILD)/signoff/tcon -j $(THREADS) || status=1; \
+	signoff run signoff/tcon.toml -D build=$(BUILD) -D power_workload=test=workload -D power_mode=func \
 	  --only power,ir --out $(BUILD)/signoff/tcon.workload -j $(THREADS) || status=1; \
 	scripts/own_checks.sh || status=1; \
 	scripts/check_cases.sh || status=1; \

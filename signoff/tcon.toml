@@ -10,12 +10,14 @@ power_workload = "test=mbist"
 power_mode = "mbist"
 # The layout's flow variant: base, or another one built from a copy of its routed database
 layout_variant = "base"
+# The build folder, which make passes as -D build=$BUILD
+build = "build"
 
 # Synthesis netlist, and the routed layout from the flow's results
 [files]
-synth = "build/tcon/synth/tcon_chip.v"
-def = "build/tcon/results/ihp-sg13g2/tcon/$layout_variant/6_final.def"
-gds = "build/tcon/results/ihp-sg13g2/tcon/$layout_variant/6_final.gds"
+synth = "$build/tcon/synth/tcon_chip.v"
+def = "$build/tcon/results/ihp-sg13g2/tcon/$layout_variant/6_final.def"
+gds = "$build/tcon/results/ihp-sg13g2/tcon/$layout_variant/6_final.gds"
 
 # Cell views with the pad ring's, as the layout flow reads them
 [platform]
