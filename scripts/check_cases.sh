@@ -4,10 +4,11 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-results=build/tcon/results/ihp-sg13g2/tcon/base
-placed=build/tcon/placed.def
-chain_report=build/tcon/scan_chains.rpt
-cases=build/cases
+build=${BUILD:-build}
+results=$build/tcon/results/ihp-sg13g2/tcon/base
+placed=$build/tcon/placed.def
+chain_report=$build/tcon/scan_chains.rpt
+cases=$build/cases
 export SIM_THREADS=4 LAYOUT_CHECK_THREADS=4
 export PYTHON_EXE=${PYTHON_EXE:-python3}
 
@@ -33,7 +34,7 @@ passed=0
 failed=0
 misses=()
 mkdir -p "$cases"
-echo "cases: routed chip in build/tcon, bad inputs and logs in $cases"
+echo "cases: routed chip in $build/tcon, bad inputs and logs in $cases"
 
 # Make a case's folder and its bad input; a bad input that cannot be made fails the case
 # prepare NAME [COMMAND ...]
@@ -176,7 +177,7 @@ prepare $name \
   && run_case $name "$input" \
     'sram_clock_late: 2 ns added' \
     'check_clock_macros: 1 macros are clocked later than their earliest capture flop: u_core\.u_solver\.u_coef_ram0\.g_512x64\.u_macro$' \
-    -- env SDC_FILE="$input" make -f tools/layout.mk check-clock-macros
+    -- env DESIGN_DB="$results/6_final.odb" SDC_FILE="$input" make -f tools/layout.mk check-clock-macros
 
 # Routing layers: one signal wire segment on TopMetal1
 name=route-layers

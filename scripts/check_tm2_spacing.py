@@ -2,11 +2,12 @@
 """TopMetal2 wide-line spacing on the final GDS."""
 
 import argparse
+import os
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_GDS = ROOT / "build/tcon/results/ihp-sg13g2/tcon/base/6_final.gds"
+DEFAULT_GDS = ROOT / os.environ.get("BUILD", "build") / "tcon/results/ihp-sg13g2/tcon/base/6_final.gds"
 
 # TopMetal2 drawing in the kit's layer table
 TOPMETAL2 = (134, 0)

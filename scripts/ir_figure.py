@@ -4,12 +4,13 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_REPORT = ROOT / "build/signoff/tcon/report.json"
+DEFAULT_REPORT = ROOT / os.environ.get("BUILD", "build") / "signoff/tcon/report.json"
 
 POWER_MARGIN = 1.25
 LIMIT_PCT = 2.0

@@ -4,18 +4,19 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-results=build/tcon/results/ihp-sg13g2/tcon/base
-report=${SIGNOFF_REPORT:-build/signoff/tcon/report.json}
+build=${BUILD:-build}
+results=$build/tcon/results/ihp-sg13g2/tcon/base
+report=${SIGNOFF_REPORT:-$build/signoff/tcon/report.json}
 passed=0
 failed=0
 failures=()
-mkdir -p build/own
+mkdir -p "$build/own"
 
 # Run one check, print its verdict and keep going
 check() {
   local name=$1
   shift
-  local log="build/own/$name.log"
+  local log="$build/own/$name.log"
   echo "own: $name: $*"
   if "$@" > "$log" 2>&1; then
     echo "own: $name: PASS"
@@ -44,7 +45,7 @@ check tm2-spacing "$PYTHON_EXE" scripts/check_tm2_spacing.py "$results/6_final.g
 check clock-slew-limit scripts/check_clock_slew_limit.sh ${CLOCK_SLEW_SDC_DIR:-constraints}
 
 # Static drop at 1.25 times the heavier workload, from the whole run (MBIST) and the workload run
-workload_report=${WORKLOAD_REPORT:-build/signoff/tcon.workload/report.json}
+workload_report=${WORKLOAD_REPORT:-$build/signoff/tcon.workload/report.json}
 check ir-drop python3 scripts/ir_figure.py "$workload_report" --mbist-report "$report"
 
 echo "own: failed checks: ${failures[*]:-none}"
