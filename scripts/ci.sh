@@ -5,6 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 threads=${THREADS:-8}
+build=${BUILD:-build}
+export BUILD=$build
 passed=0
 failed=0
 failures=()
@@ -13,7 +15,7 @@ failures=()
 step() {
   local name=$1
   shift
-  local log="build/ci/$name.log"
+  local log="$build/ci/$name.log"
   local start=$SECONDS
   echo "ci: $name: $*"
   if "$@" > "$log" 2>&1; then
@@ -34,13 +36,14 @@ signoff_step() {
   step "$name" bash -c 'signoff run "$@"; status=$?; exit $status' _ "$@"
 }
 
-mkdir -p build/ci
+mkdir -p "$build/ci"
 
 # Testbench on RTL
 step bench scripts/run_bench.sh
 
 # Function checks of the sign-off: lock, design, bench, coverage, mutants
-signoff_step function signoff/tcon.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
+signoff_step function signoff/tcon.toml -D build="$build" --only lock,design,bench,coverage,mutants \
+  --out "$build/signoff/ci-function" -j "$threads"
 
 # Synthesis, the flow through placement and the placed design gate
 step synth make -f tools/tools.mk synth THREADS="$threads"
@@ -53,7 +56,8 @@ step placed-netlist make -f flow/flow.mk placed-netlist NUM_CORES="$threads"
 step equivalence make -f tools/tools.mk equivalence-placed THREADS="$threads"
 
 # Constraints of every mode against the limits, on the placed design
-signoff_step early signoff/tcon.toml --early build/tcon/placed.def --out build/signoff/ci-early -j "$threads"
+signoff_step early signoff/tcon.toml -D build="$build" --early "$build/tcon/placed.def" \
+  --out "$build/signoff/ci-early" -j "$threads"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

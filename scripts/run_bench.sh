@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-/var/cache/tcon-build/bench}
+build=${BENCH_BUILD:-${BUILD:-build}/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=8.333
 runs=("+test=workload" "+test=mbist" "+test=resets +verilator+rand+reset+2 +verilator+seed+7" "+test=spi"
