@@ -16,19 +16,34 @@ fi
 cd "$root"
 mkdir -p "$build"
 
-# Build
-echo "bench: building in $build"
+# Build with a compile job for each thread
+jobs=${THREADS:-4}
+echo "bench: building in $build with $jobs jobs"
 rtl=$(ls rtl/*.sv | grep -v -e rtl/tcon_pkg.sv)
-verilator --binary --timing -j 4 --output-split 4000 --output-split-cfuncs 4000 --top-module tcon_tb -Mdir "$build/obj" \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
+rm -f "$build/obj/Vtcon_tb"
+verilator --cc --exe --main --timing -j "$jobs" --output-split 4000 --output-split-cfuncs 4000 --top-module tcon_tb \
+  -Mdir "$build/obj" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
   rtl/tcon_pkg.sv $rtl tb/cells/*.sv \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   model/tcon_model_pkg.sv tb/tcon_led_monitor.sv tb/tcon_panel_monitor.sv tb/tcon_tb.sv \
   > "$build/build.log" 2>&1
+
+# Compile the testbench's main process without optimisation
+# Verilator writes the whole initial block of tcon_tb as one coroutine in a file of about 9 MB, which
+# the compiler takes some ten minutes to optimise, while the runs spend little time in it. Moving
+# its class to the slow list compiles it without -O and leaves the design's classes at -Os.
+classes=$build/obj/Vtcon_tb_classes.mk
+for file in $(find "$build/obj" -maxdepth 1 -name 'Vtcon_tb_tcon_tb__*.cpp' ! -name '*Slow*' -size +2M); do
+  class=$(basename "$file" .cpp)
+  sed -i "/^VM_CLASSES_FAST += /,/^\$/{/^  $class \\\\\$/d}" "$classes"
+  echo "VM_CLASSES_SLOW += $class" >> "$classes"
+  echo "bench: $class ($(( $(stat -c %s "$file") / 1000000 )) MB) compiled without optimisation"
+done
+make -C "$build/obj" -f Vtcon_tb.mk -j "$jobs" Vtcon_tb >> "$build/build.log" 2>&1
 if [ ! -x "$build/obj/Vtcon_tb" ]; then
-  grep -E "%Error" "$build/build.log" | head -20
+  grep -E "%Error|error:" "$build/build.log" | head -20
   echo "bench: build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
