@@ -27,8 +27,9 @@ early: place
 	  -j $(THREADS)
 
 # Continuous integration: function checks, flow to global placement, equivalence, early checks
+# CI takes every core of the machine unless THREADS is given, while the build targets keep 8.
 ci:
-	scripts/ci.sh
+	$(if $(filter file,$(origin THREADS)),env -u THREADS) scripts/ci.sh
 
 # Layout from synthesis to the GDS, and the hand-off views
 gds: synth
