@@ -18,10 +18,12 @@ rm -f "$logs"/*.verdict
 # run's cores (up to four) is free, so in a single run the mutants' build waited for the other two.
 # Three runs side by side build at once: bench and coverage on one core each, the mutants on the
 # rest, and the layout branch on one core, which is enough for it to finish before the mutants do.
-# Below six threads the mutants keep half of them, which puts one lane more than THREADS at work.
+# The mutants' runs take most of the time left, so they get four threads even on a smaller machine.
+# Their build keeps one of them busy while the other lanes work, and those lanes finish about when
+# the runs start, so below seven threads up to seven processes share the cores for a minute or two.
 mutant_threads=$((threads - 3))
-[ "$mutant_threads" -ge $((threads / 2)) ] || mutant_threads=$((threads / 2))
-[ "$mutant_threads" -ge 1 ] || mutant_threads=1
+[ "$mutant_threads" -ge 4 ] || mutant_threads=4
+[ "$mutant_threads" -le "$threads" ] || mutant_threads=$threads
 echo "ci: $threads threads: $mutant_threads for the mutants, one each for the bench and coverage checks and the layout branch"
 
 # Run one step, print its verdict and time, and leave the verdict for the summary
