@@ -1002,7 +1002,7 @@ Power was simulated at the typical corner (1.20 V, 25 C) with the activity of tw
 runs. MBIST, with March C- on all 11 macros at once, is the heavier workload, so the sign-off's
 power and IR checks run on it.
 
-.. list-table:: Power at the typical corner (run 23)
+.. list-table:: Power at the typical corner (run 27)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1011,16 +1011,16 @@ power and IR checks run on it.
      - Functional
      - Source
    * - Total power
-     - 75.11 mW
-     - 45.23 mW
+     - 74.93 mW
+     - 45.02 mW
      - sign-off power check
    * - Macros
      - 37.12 mW
      - 2.74 mW
      - sign-off power check
    * - Clock network
-     - 8.01 mW
-     - 9.23 mW
+     - 7.83 mW
+     - 9.01 mW
      - sign-off power check
    * - Pad cells
      - 10.70 mW
@@ -1038,7 +1038,7 @@ and 180 fields/s they are idle for most of each field.
 The static IR drop is limited to 2% of the supply at 1.25 times the power of the heavier workload,
 which is 1.6% at the simulated power.
 
-.. list-table:: Static IR drop (run 23)
+.. list-table:: Static IR drop (run 27)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -1047,24 +1047,24 @@ which is 1.6% at the simulated power.
      - Share of 1.20 V
      - Source
    * - MBIST, VDD
-     - 4.39 mV
-     - 0.366%
+     - 4.84 mV
+     - 0.403%
      - sign-off ir check
    * - MBIST, VSS
-     - 3.50 mV
-     - 0.292%
+     - 3.43 mV
+     - 0.286%
      - sign-off ir check
    * - MBIST at 1.25 times its power, VDD
-     - 5.49 mV
-     - 0.458% (limit 2%)
+     - 6.05 mV
+     - 0.504% (limit 2%)
      - IR script
    * - Functional, VDD
-     - 2.56 mV
-     - 0.214%
+     - 3.03 mV
+     - 0.253%
      - sign-off ir check
    * - Functional, VSS
-     - 2.09 mV
-     - 0.174%
+     - 2.15 mV
+     - 0.179%
      - sign-off ir check
 
 The core grid is fed from the 12 core supply pads through a core ring and a grid on TopMetal1 and
@@ -1389,17 +1389,18 @@ SPI are dropped (reads return 0). Register access over SPI keeps working.
 FAIL, FAIL_ADDR, FAIL_MACRO and ANY_FAIL read 0 while DONE is 0. DONE and the fail fields hold
 until the next start and stay stable while the TAP captures them. ``jtag_trst_n`` low during a run
 stops it at the next element boundary, a TAP reset through TMS leaves it running, and ``rst_n``
-aborts it and clears the status. In the simulation of run 23's routed netlist (the layout of run 22)
+aborts it and clears the status. In the simulation of run 27's routed netlist (the layout of run 26)
 a clean run read DONE at the first poll 46.7 us after START, with FAIL at 0, and a stuck cell placed
 in each macro in turn set that macro's FAIL bit and address. The same runs found ``jtag_tdo`` at
 high impedance in every TAP state outside Shift-IR and Shift-DR and driven in both (see the run
-record "Runs 23 to 25: release 1.1 from clean checkouts").
+record "Runs 27 to 30: release 1.1 signed off").
 
 
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed chip into ``build/tcon/views`` after the GDS, and
+``make views`` writes the views of the routed chip into ``tcon/views`` of the build folder
+(``build/`` unless ``BUILD`` names another) after the GDS, and
 ``make signoff`` runs it too. To turn a copied layout into views without rebuilding it, run
 ``make -f flow/flow.mk views BUILD=FOLDER`` with the layout in ``FOLDER/tcon``. Each corner is
 written in a session of its own with only that corner's libraries loaded, and the slow corner's
@@ -1411,34 +1412,34 @@ session also writes the abstract, the netlist and the constraints. None of the v
 
    * - View
      - Make target
-     - File in ``build/tcon/views``
+     - File in ``tcon/views``
      - Last written from
    * - GDS with seal ring and fill
      - ``views``
      - ``tcon_chip.gds``
-     - run 23
+     - run 27
    * - LEF abstract
      - ``views``
      - ``tcon_chip.lef``
-     - run 23
+     - run 27
    * - Liberty, slow and fast
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.lib``, ``tcon_chip_fast_1p32V_m40C.lib``
-     - run 23
+     - run 27
    * - Netlist
      - ``views``
      - ``tcon_chip.v``
-     - run 23
+     - run 27
    * - SPEF, three corners
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.spef``, ``tcon_chip_typ_1p20V_25C.spef``,
        ``tcon_chip_fast_1p32V_m40C.spef``
-     - run 23
+     - run 27
    * - SDC, five modes
      - ``views``
      - ``tcon_chip_func.sdc``, ``tcon_chip_mbist.sdc``, ``tcon_chip_tap.sdc``,
        ``tcon_chip_shift.sdc``, ``tcon_chip_capture.sdc``
-     - run 23
+     - run 27
 
 Each SDC holds one mode's constraints written out flat for the routed chip, with propagated
 clocks, so it needs none of the project's constraint files. The parasitics are extracted with the
@@ -1447,8 +1448,8 @@ for slow and 12% lower for fast, which are the sign-off's maximum and minimum RC
 resistances are taken from the technology LEF. The timing views come from the functional
 constraints, and the LEF abstract blocks every layer in use over the die.
 
-The views were written by ``make signoff`` of run 23 from a clean checkout, whose routed layout is
-byte for byte that of run 22, in 13 files and under a minute. The timing of the views against
+The views were written by ``make signoff`` of run 27 from a clean checkout, whose routed layout is
+byte for byte that of run 26, in 13 files and under a minute. The timing of the views against
 the sign-off was compared once, on run 16's layout: with its own slow SPEF and functional SDC it
 gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner, against +0.797 ns and
 +0.399 ns in the sign-off. The extraction of the views found 2.4% more capacitance on the signal

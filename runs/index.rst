@@ -228,6 +228,49 @@ beside this table.
      - as run 22
      - 0 (router and DRC deck)
      - 721,380
+   * - 26
+     - as run 22 with 9.5 pF on ``jtag_tdo``: same netlist, cells moved 4.8 um on the median;
+       electrical 46 of 46
+     - +1.092 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - not run
+     - 0 (router)
+     - 722,434 (sign-off)
+   * - 27
+     - make signoff from a clean checkout (commit 2ca302b): SIGNOFF PASS, own checks 10 of 10,
+       bad-input cases 16 of 16
+     - +1.092 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - as run 26
+     - 0 (router and DRC deck)
+     - 722,434
+   * - 28
+     - release run on run 27's build: SIGNOFF PASS
+     - +1.092 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - as run 26
+     - 0 (DRC deck without the kit's extra rules)
+     - 722,434
+   * - 29
+     - make signoff from a clean checkout (commit d23834d, release 1.1) with a build folder of its
+       own: SIGNOFF PASS, own checks 10 of 10, bad-input cases 16 of 16
+     - +1.092 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - as run 26
+     - 0 (router and DRC deck)
+     - 722,434
+   * - 30
+     - release run on run 29's build: SIGNOFF PASS
+     - +1.092 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - as run 26
+     - 0 (DRC deck without the kit's extra rules)
+     - 722,434
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -237,9 +280,11 @@ clock lead at the tree" and "Run 16: make signoff from a clean checkout, final l
 answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netlist" and "Run 17:
 first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST and scan shift on
 the final netlist", "Runs 19 and 20: clean checkout, sign-off and release", and "Runs 21 and 22: SPI receive
-fence, tri-state TDO and the panel path" and "Runs 23 to 25: release 1.1 from clean checkouts".
+fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean checkouts",
+"Run 26: TDO board load within its tables" and "Runs 27 to 30: release 1.1 signed off".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
-later runs to it within 2%. It was last written on run 22's layout, rebuilt by ``make gds`` in the main build, in one run
+later runs to it within 2%. It was last written on run 26's layout in the main build, in one run
 (``--only bench,size,placement,routing,parasitics,slack,power,exceptions,constrained,goals``).
-Release 1.0's figures, from run 18, are in the file's history at commit 56a3e00.
+Release 1.0's figures, from run 18, are in the file's history at commit 56a3e00, and run 22's at
+commit 7fcb210.

@@ -11,51 +11,49 @@ The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 
 ![Routed chip](doc/figures/tcon_routed.png)
 
-The picture shows the routed chip of release 1.1 (run 22) without the top-metal grid: the pad
+The picture shows the routed chip of release 1.1 (run 26) without the top-metal grid: the pad
 ring, the four rows of macros, the solver band (upper) and pixel band (lower) between them, and
 the SPI receive fence (grey) in the north channel.
 
 ## Status
 
-**Release 1.1** is commit 3e92a35. `make signoff` from a fresh clone of that commit (run 25)
-ended in **SIGNOFF OPEN**: 28 checks passed and one, electrical, is open on a single
-`tool:` row of `signoff/pending` (below); lock, frozen, rebuilt, levels and faults were not
-applicable. Its own checks passed 11 of 11 and its bad-input cases 18 of 18.
-`signoff run signoff/tcon.toml --release` on the build of run 23, `make signoff` from a fresh clone
-of commit fae4e14, whose routed layout is the same byte for byte and whose commit differs only in
-one bad-input generator, ended in **SIGNOFF FAIL** (run 24: 28 checks passed, electrical failed),
-because the release bars fail an open item. Release 1.1 is therefore not signed off. Release 1.0,
-commit 56a3e00, is signed off (runs 19 and 20, SIGNOFF PASS) and still builds from its commit.
+**Release 1.1 is signed off.** Its commit is d23834d. `make signoff` from a fresh clone of that
+commit, with a build folder of its own given as `BUILD` (run 29), ended in
+**SIGNOFF PASS**: 29 checks passed, and lock, frozen, rebuilt, levels and faults were not
+applicable. Its own checks passed 10 of 10 and its bad-input cases 16 of 16.
+`signoff run signoff/tcon.toml --release` on that build (run 30) ended in
+**SIGNOFF PASS** as well. The same pair of runs had passed on commit 2ca302b, which holds the
+same design, constraints and flow without the build-folder and CI changes (runs 27 and 28).
+Release 1.0 is commit 56a3e00 (runs 19 and 20, SIGNOFF PASS).
 
-Release 1.1 changes three things from release 1.0:
+Release 1.1 changes four things from release 1.0:
 
 * **SPI input timing.** A mode 0 host changes `spi_mosi` and `spi_cs_n` at the falling SCLK
   edge, so the 45 ns input budget now counts from that edge in the functional, MBIST and TAP
   modes, which leaves 5 ns to the sampling edge. Every `spi_sclk` register and the logic that
   feeds only them is fenced next to the SPI pads (`flow/place_regions.tcl`). `spi_mosi` keeps
-  +1.434 ns of setup at slow and `spi_cs_n` +2.561 ns of recovery, where release 1.0's placement
+  +1.490 ns of setup at slow and `spi_cs_n` +1.437 ns of recovery, where release 1.0's placement
   missed by about 0.2 ns against this edge.
 * **TDO.** `jtag_tdo` is high impedance outside Shift-IR and Shift-DR, as IEEE 1149.1 requires,
   through the kit's tri-state pad `sg13g2_IOPadTriOut30mA`, enabled on the falling TCK edge with
   the data. The testbench and the gate-level TAP, reset and scan benches check TDO in every TAP
-  state. This is the RTL change of release 1.1, frozen at commit a9e7978 (38,976 cells at
-  synthesis, 5,606 registers; 0.660 mm2 of cells with scan at global placement, which gives 55.8%
-  in the unchanged core).
+  state. This is the RTL change of release 1.1, frozen at commit a9e7978 (38,945 cells at
+  synthesis as the sign-off counts them, 5,606 registers; 0.660 mm2 of cells with scan at global
+  placement, which gives 55.8% in the unchanged core).
+* **TDO board load.** The kit characterises its tri-state pads for 10 pF at the pad, their own
+  0.35 pF included, so the specification now allows 9.5 pF of board load on `jtag_tdo` and 10 pF
+  on every other output. Every mode's constraints load TDO with 9.5 pF, and the pad sees 9.85 pF
+  at the slow corner, within its tables. The layout was built again from the same netlist, and its
+  cells moved by 4.8 um on the median (`runs/run26-tdo-load.rst`).
 * **Panel path.** The panel RAM stands at the east end of its row, and the 13 panel output
-  registers at the core's east edge by their pads. The outputs now leave within 0.161 ns of each
-  other against `pnl_clk` at slow (2.187 ns in the old arrangement) and keep +0.942 ns of hold at
-  fast (+0.415 ns). Both layouts are compared in `runs/run21-panel-path.rst` (runs 21 and 22).
+  registers at the core's east edge by their pads. The outputs leave within 0.181 ns of each
+  other against `pnl_clk` at slow (2.187 ns in release 1.0's arrangement, run 21) and keep
+  +0.943 ns of hold at fast (`runs/run21-panel-path.rst`, `runs/run26-tdo-load.rst`).
 
-The open item: the sign-off's electrical check adds the tri-state pad's own pin capacitance
-(0.32 to 0.35 pF) to the specified 10 pF board load and holds the sum to the pad's delay tables,
-which the kit ends at 10 pF for every tri-state pad. Each capacitance item therefore fails on
-`jtag_tdo` alone, by 3.5%. No tri-state pad of the kit avoids it and a driven pad would break
-IEEE 1149.1, so it stays open as a `tool:` row, and `scripts/check_tdo_pad_load.py`, one of the
-own checks of `make signoff`, stands in: it confirms from the sign-off's reports that no other
-pin fails and that the board load itself lies within the pad's tables.
-
-The figures below come from the whole sign-off of run 23, unless a row names another source.
-Its routed layout is byte for byte that of runs 22 and 25; run 22 decided the layout (see `runs/`).
+The figures below come from the whole sign-off of run 29 and its own checks, unless a row names
+another source. Its routed layout is byte for byte that of runs 26 and 27, and run 27 gave the
+same figures but the testbench time. The run records (`runs/run27-release.rst`) and this README
+were committed after d23834d and change nothing that is built.
 
 The solver has N = 2 MAC lanes, chosen in release 1.0 by the size rule (36,636 logic cells against
 39,412 for N = 4). The routing layer requirement (signal routing on Metal1 to Metal5) is checked
@@ -64,48 +62,44 @@ such rule.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, five modes, slow corner, 5% OCV | slack >= 0 at 8.333 ns | +0.766 ns (pixel-path reset recovery) | sign-off slack check |
-| Hold, five modes, slow and fast | slack >= 0 | +0.110 ns (fast corner, every mode) | sign-off slack check |
-| Slew, capacitance, fanout | Liberty, SDC, fanout 8 | 31 of 46 pass; the 15 capacitance items fail on the TDO pad alone (open, tool row) | sign-off electrical check, TDO pad-load own check |
-| Clock-pin slew at typical | 150 ps | 59 ps | sign-off clocks check |
+| Setup, five modes, slow corner, 5% OCV | slack >= 0 at 8.333 ns | +1.092 ns (`led_blank` to `led_data[3]`) | sign-off slack check |
+| Hold, five modes, slow and fast | slack >= 0 | +0.087 ns (fast corner, every mode) | sign-off slack check |
+| Slew, capacitance, fanout | Liberty, SDC, fanout 8 | 46 of 46; the TDO pad sees 9.85 pF against its tables' 10 pF | sign-off electrical check |
+| Clock-pin slew at typical | 150 ps | 54 ps | sign-off clocks check |
 | Port budgets, every mode | as the limits | pass, 50 of 50 | sign-off sdc check |
 | Clock-domain crossings | every crossing listed with its scheme | 26 of 26 | sign-off crossings check |
-| Core utilization at RTL freeze | 56% | 55.8% for the 1.1 freeze netlist (0.660 mm2 of cells, 1.046 mm2 of macros); 56.9% placed | flow/freeze_area.tcl, placement report |
+| Core utilization at RTL freeze | 56% | 55.8% for the 1.1 freeze netlist (0.660 mm2 of cells, 1.046 mm2 of macros); 57.8% routed | flow/freeze_area.tcl, sign-off placement check |
 | Outline (goal die_area_um2) | <= 6,091,024 um2, never grows | 6,091,024 um2: die 2468 um, core 1747.2 x 1750.14 um | sign-off goals check |
 | Solver rate (goal solve_rate) | <= 0.0625 | 0.039 (13,352 cycles a solve, N = 2) | sign-off goals check, testbench workload |
 | Planned size (cells) | 36,636 logic cells planned, 64,000 at most | 38,945 cells at synthesis (36,515 logic cells) | sign-off size check |
-| Static IR drop at 1.25 times power | 2% | 0.458% on VDD at 1.25 times the MBIST power (0.366% at 75.11 mW) | sign-off ir check and the IR script |
-| Routing layers | signal routing on Metal1 to Metal5 | all 45,727 routed signal nets on Metal1 to Metal5 | route-layer own check |
+| Static IR drop at 1.25 times power | 2% | 0.504% on VDD at 1.25 times the MBIST power (0.403% at 74.93 mW) | sign-off ir check and the IR script |
+| Routing layers | signal routing on Metal1 to Metal5 | all 45,839 routed signal nets on Metal1 to Metal5 | route-layer own check |
 | Scan chains | 8, lengths within 2% | 693 to 695 (0.29%), 5,553 flops, 17 lockup latches; every chain shifts through, and TDO stays at high impedance | floorplan check and scan shift simulation |
-| Hold buffers | < 8% of standard-cell area | 0.68% | hold-buffer check |
-| SRAM clock lead (plan) | about 0.5 ns | 0.544 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
+| Hold buffers | < 8% of standard-cell area | 0.72% | hold-buffer check |
+| SRAM clock lead (plan) | about 0.5 ns | 0.526 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
 | MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported; TDO judged in every TAP state | MBIST simulation |
 | TDO in every TAP state | high impedance outside Shift-IR and Shift-DR | as specified in the RTL testbench and the gate-level TAP, reset and scan runs | testbench +test=jtag, own simulations |
 | Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,577 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 29.3 s; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20 | sign-off bench, coverage and mutants checks |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 30.4 s; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20 | sign-off bench, coverage and mutants checks |
 | Equivalence | proved | netlist and RTL proved equal; the placed netlist with scan is proved through the synthesized netlist | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
 | DRC, LVS | no marker | 0 markers with the kit's extra rules and density; LVS 28 of 28 | sign-off drc and lvs checks |
 
-Power at the typical corner is 75.11 mW in the MBIST window (March C- on all 11 macros,
-37.1 mW of it in the macros) against 45.23 mW for the functional workload in its window of
+Power at the typical corner is 74.93 mW in the MBIST window (March C- on all 11 macros,
+37.1 mW of it in the macros) against 45.02 mW for the functional workload in its window of
 active video. MBIST is therefore the heavier workload, and the sign-off's power and IR checks
 are run on it, while a second run takes the functional workload for the comparison.
 
 The last violations of a layout are repaired by a scripted ECO stage on the routed database
 (see `tools/README.rst`), which keeps 15% of each slew and capacitance limit in hand and runs two
-rounds. On the final layout it repaired one pin near its limit and cost 0.26 ns of the flow's
-setup estimate, which the sign-off still reads as +0.766 ns.
+rounds. On the final layout it repaired four pins near their limits, for 0.01 ns of the flow's
+setup estimate.
 
 Limits of what was run, and known weaknesses:
 
-* Release 1.1 is not signed off: the electrical check is open on the TDO pad's load (above).
 * At 20 MHz `jtag_tdo` meets its budget only against the next falling TCK edge, so the chip must
   be the last device of a JTAG chain; sampled on the next rising edge, as a following device
-  would, its setup slack is -1.991 ns at slow (integration notes, section Timing at the pins).
-* The chip's worst setup path, +0.766 ns, is the recovery of the pixel-path reset through a chain
-  of about 40 repair buffers. It moved there from the solver's reset (+1.061 ns in run 21) when
-  the panel RAM moved east.
+  would, its setup slack is -1.966 ns at slow (integration notes, section Timing at the pins).
 * The gate-level checks run without delays, so lockup-latch hold margins and scan capture are
   not simulated; shift and capture timing is held by the sign-off in those modes.
 * Only the workload run exercises real spread profiles; the other runs use identity spreads and
@@ -116,13 +110,15 @@ Limits of what was run, and known weaknesses:
   an edge.
 * The mutants that survive are those of release 1.0 (4, 5, 22, 109 and 112), answered in
   `runs/run16-mutants.rst` and argued equivalent from the RTL, not proved.
+* The sign-off's rtl check rests 518 of 18,947 compare points on 20,000 random cycles, not on a
+  proof; the equivalence proofs of the netlists are complete.
 * CI's direct proof of the placed netlist against the RTL left 13 bits of the solver's target
   register undecided in release 1.0, so CI proves the placed netlist through the synthesized one
   (the same one-way claim, in two steps). Both equivalence jobs read the tri-state TDO pad as its
-  value and its enable. A CI trial on 4 cores took 43 minutes in the bench and function steps
-  alone, over the aim of 20 minutes.
-* The layout flow reads `build/` whatever `BUILD` says, while the synthesis rules honour `BUILD`;
-  a CI trial that set `BUILD` failed its layout steps for that reason (`runs/run23-release.rst`).
+  value and its enable.
+* CI's time was measured on a 15-core machine shared with other runs, with its thread count set
+  to 4 and 7; a machine with only 4 cores was not tried. About 9 minutes of it are the sign-off's
+  own testbench builds, which each compile one large file on one core.
 * The ECO stage's third round stopped the router's repair with an internal error on both layouts
   of the SPI fence, after the second round had been taken back, so the stage runs two rounds.
 * The release run leaves out the kit's extra DRC rules, as the sign-off does for a release of over
@@ -144,13 +140,16 @@ The test command is
 
     make ci
 
-which runs the chip testbench on the RTL, the sign-off command's lock, design, bench, coverage
-and mutant checks, synthesis, the layout flow through placement, the placed-design gate, the
-floorplan check, the equivalence of the placed netlist with the RTL and the early constraint
-checks in every mode. At the landing of release 1.0 it passed in 21 minutes. For release 1.1 a
-trial from a fresh clone of commit fae4e14 with an empty HOME on 4 cores passed every step, the
-layout steps after a repeat with the default build folder (see `runs/run23-release.rst`); its
-bench and function steps alone took 43 minutes on 4 cores, over the aim of 20 minutes. `make test` runs the testbench alone (12 runs, about 35 s).
+which runs, in four lanes side by side, the sign-off command's lock, design and bench checks,
+its coverage check and its mutant checks as three runs, and a lane with the chip testbench on
+the RTL, synthesis, the layout flow through placement, the placed-design gate, the floorplan
+check, the equivalence of the placed netlist with the RTL and the early constraint checks in
+every mode. It uses every core of the machine unless `THREADS` is given, and gives the mutants
+at least four. From a fresh clone with an empty HOME and a build folder of its own, on a 15-core
+machine with `THREADS=4`, every step passed in 1,174 s, 19.6 minutes, at commit 439f31f while two sign-off runs
+shared the machine (`runs/run27-release.rst`); the same CI had taken 2,152 s with 7 threads
+before the lanes.
+`make test` runs the testbench alone (12 runs, about 35 s, after a build of about a minute).
 `make gds` builds the chip from a clean checkout to the GDS in about 25 minutes on 8 cores, most
 of it in the metal fill, and `make views` writes the hand-off views (GDS, LEF, Liberty at slow
 and fast, netlist, SPEF at the three sign-off corners and an SDC for each mode; see the
@@ -160,7 +159,8 @@ cases, in about 100 minutes on 8 cores. `make own-checks` and `make own-cases` r
 last two alone on a built chip; each own check must fail its bad input.
 
 `build/` is the build folder. Make it a link to a folder of your own (for example under
-`/var/cache`) before the first build; it is never committed.
+`/var/cache`) before the first build, or give another folder as `BUILD` (`make signoff
+BUILD=/var/cache/tcon`); every step, the sign-off included, follows it. It is never committed.
 
 ## Tools
 
