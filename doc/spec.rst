@@ -1066,6 +1066,64 @@ pad. ``led_clk`` is a flop output and ``pnl_clk`` a forwarded copy of ``vid_clk`
 modes), so neither needs a tree of its own. The tree is built to meet the clock slew limit at the
 slow corner.
 
+**Spare cells.** Release 1.2 adds groups of spare cells to the layout, so that a late fix can be
+made in metal on the routed database. A fix of a few gates must find its cells close to the logic
+that it changes, because a spare gate of the smallest drive slows quickly with the length of the
+wire that it drives. The
+groups therefore stand on a grid over both bands, with two rows of eight groups in each band and
+a column pitch of 218.4 um (an eighth of the core width), so that every point of a band is within
+about 150 um of a group, and a group row stands 105 um from each macro pin edge. Three groups in
+the north channel reach the LED link, the register block's SPI side and the TAP, three in the south
+channel the video input, and one in each end channel of the double row the nets that pass there.
+
+.. list-table:: Spare-cell groups
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Place
+     - Groups
+     - Centres (um)
+   * - Pixel band
+     - 16
+     - y 716 and 926, x 469 + 218.4 k for k = 0 to 7
+   * - Solver band
+     - 16
+     - y 1539 and 1750, x as in the pixel band
+   * - North channel
+     - 3
+     - y 2075, x 600, 900 and 1800, clear of the SPI fence
+   * - South channel
+     - 3
+     - y 389, x 600, 1150 and 1700
+   * - End channels of rows 2 and 3
+     - 2
+     - y 1233, x 428 and 2020
+
+A group holds what a small fix needs: two inverters, two NAND2, two NOR2, an AND2, an OR2, a 2:1
+multiplexer, a buffer and two scan flops with asynchronous reset on ``clk``, with a low and a
+high tie cell, 227 um2 in all. The pixel front end takes its data on ``vid_clk``, and a fix to the
+input decode would need a flop there, so the two south-channel groups nearest the video pads hold
+two ``vid_clk`` flops more. The 40 groups take about 9,300 um2, 1.3% of the standard-cell area,
+and add 84 flops.
+
+Every input of a spare gate is tied low and its output is left open. The flops take their data
+low and their reset high from the ties, and their clock from the tree of their domain, as leaves.
+They are links of the scan chains like every other flop outside the TAP, ordered by placement,
+so the eight chains grow by about ten flops each. The spare gates are marked dont_touch, so that
+repair neither removes nor resizes them; the flops are not, because the tree builder stops on a
+dont_touch flop.
+
+A spare cell serves the function only once a fix uses it. Until then it is the chip's provision
+for metal-only changes: it has no path to an output or to any register's data, so the structure
+and equivalence checks find it outside every compare cone, and the sign-off needs no entry for
+it. In shift the spare flops pass scan data like any other link of their chain, and the scan
+shift simulation flushes them. The outline, rows, halos, pin sides and grid are unchanged, and the
+freeze utilization (55.8%) is unchanged, since spares are not part of the freeze netlist.
+
+A metal-only fix reconnects spare cells and leaves every cell where it is. It changes the wires of
+the touched nets on Metal1 to Metal5 and their vias, and nothing on TopMetal1, TopMetal2 or their
+vias, which carry the power grid.
+
 
 Power
 =====

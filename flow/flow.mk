@@ -31,13 +31,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # after it is redone. The constraints source their parts from their own folder, so the flow
 # reads them in place.
 STAGE_SETTINGS = $(addprefix $(PROJECT_DIR)/flow/,config.mk pad.tcl make_tracks.tcl scan_insert.tcl \
-  floorplan.tcl pdn.tcl place_regions.tcl scan_stitch.tcl constraints.tcl place_repair.tcl cts_prepare.tcl cts.tcl \
+  floorplan.tcl pdn.tcl place_regions.tcl scan_stitch.tcl spare_cells.tcl constraints.tcl place_repair.tcl cts_prepare.tcl cts.tcl \
   global_route.tcl)
+
+# Spare cell groups: 1 adds them, 0 leaves the layout as released. The choice goes into the
+# inputs hash, so that switching it in a build folder starts the flow again.
+TCON_SPARES ?= 0
 
 layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	sha256sum $(NETLIST) $(PROJECT_DIR)/constraints/*.sdc $(STAGE_SETTINGS) | sed 's|  .*/|  |' \
-	  > $(LAYOUT_RESULTS)/inputs.sha256.new
+	{ sha256sum $(NETLIST) $(PROJECT_DIR)/constraints/*.sdc $(STAGE_SETTINGS) | sed 's|  .*/|  |'; \
+	  echo "TCON_SPARES=$(TCON_SPARES)"; } > $(LAYOUT_RESULTS)/inputs.sha256.new
 	if ! cmp -s $(LAYOUT_RESULTS)/inputs.sha256.new $(LAYOUT_RESULTS)/inputs.sha256; then \
 	  cp $(NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; \
 	  echo "source $(abspath $(SDC))" > $(LAYOUT_RESULTS)/1_2_yosys.sdc; \

@@ -22,6 +22,11 @@ if { $unplaced > 0 } {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+# Add the spare cell groups, so that their flops join the chains
+if { [info exists ::env(TCON_SPARES)] && $::env(TCON_SPARES) } {
+  source $::env(TCON_SPARES_TCL)
+}
+
 # Find the driver of a net
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
