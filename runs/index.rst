@@ -271,6 +271,14 @@ beside this table.
      - as run 26
      - 0 (DRC deck without the kit's extra rules)
      - 722,434
+   * - 31
+     - trial: run 26's netlist with 40 spare-cell groups, to the routed layout; no GDS, no sign-off
+     - +1.259 (ECO stage estimate)
+     - 0
+     - +0.130 (ECO stage estimate, fast)
+     - 0
+     - 0 (router)
+     - 705,306 (placement)
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -281,7 +289,8 @@ answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netli
 first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST and scan shift on
 the final netlist", "Runs 19 and 20: clean checkout, sign-off and release", and "Runs 21 and 22: SPI receive
 fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean checkouts",
-"Run 26: TDO board load within its tables" and "Runs 27 to 30: release 1.1 signed off".
+"Run 26: TDO board load within its tables", "Runs 27 to 30: release 1.1 signed off" and
+"Run 31: spare cells, a placed trial".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. It was last written on run 26's layout in the main build, in one run
