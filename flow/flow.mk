@@ -224,3 +224,21 @@ panel-path:
 	  TCON_PANEL_SPEF=$(PANEL_SPEF_DIR)/fast_1p32V_m40C.spef \
 	  TCON_PANEL_FIGURES=$(PANEL_WORK)/panel_path_fast_1p32V_m40C.txt
 	test -s $(PANEL_WORK)/panel_path_slow_1p08V_125C.txt -a -s $(PANEL_WORK)/panel_path_fast_1p32V_m40C.txt
+
+# Metal-only ECO of the routed layout in spare cells (pixel-reset blank), as a layout variant
+# The base must be a layout with spare cells (TCON_SPARES=1); the script stops on any other.
+ECO_BASE ?= $(LAYOUT_RESULTS)
+ECO_WORK ?= $(LAYOUT_WORK)
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/tcon/eco_pix_reset
+ECO_RUN = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco_pix_reset
+
+.PHONY: eco-pix-reset
+eco-pix-reset:
+	test -s $(ECO_BASE)/6_final.odb -a -s $(ECO_BASE)/6_final.sdc
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_WORK)/eco_pix_reset.rpt
+	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_pix_reset.tcl RUN_LOG_NAME_STEM=6_0_eco_pix_reset \
+	  TCON_ECO_BASE=$(ECO_BASE) TCON_ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	  TCON_ECO_REPORT=$(ECO_WORK)/eco_pix_reset.rpt
+	test -s $(ECO_RESULTS)/6_1_fill.odb -a -s $(ECO_WORK)/eco_pix_reset.rpt
+	$(ECO_RUN) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
