@@ -279,6 +279,15 @@ beside this table.
      - 0
      - 0 (router)
      - 705,306 (placement)
+   * - 32
+     - trial: pixel-reset blank in metal on run 31 (4 spare cells, 9 nets rerouted, Metal2 to
+       Metal5 and Via1 to Via4 changed); no sign-off
+     - +0.381 (flow's view)
+     - 0
+     - +0.130 (flow's view, fast)
+     - 0
+     - 0 (router)
+     - as run 31
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -289,8 +298,8 @@ answers to surviving mutants", "Run 16: MBIST and scan shift on the routed netli
 first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST and scan shift on
 the final netlist", "Runs 19 and 20: clean checkout, sign-off and release", and "Runs 21 and 22: SPI receive
 fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean checkouts",
-"Run 26: TDO board load within its tables", "Runs 27 to 30: release 1.1 signed off" and
-"Run 31: spare cells, a placed trial".
+"Run 26: TDO board load within its tables", "Runs 27 to 30: release 1.1 signed off",
+"Run 31: spare cells, a placed trial" and "Run 32: pixel-reset blank in metal, a trial on run 31".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. It was last written on run 26's layout in the main build, in one run
