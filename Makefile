@@ -6,13 +6,22 @@ THREADS ?= 8
 
 export BUILD THREADS
 
-.PHONY: all test bench early place cts route final gds views signoff own-checks own-cases ci clean
+.PHONY: all test bench eco-sources eco-bench early place cts route final gds views signoff own-checks own-cases \
+  ci clean
 
 all: gds
 
 # Testbench on RTL
 test bench:
 	scripts/run_bench.sh
+
+# Sources patched for the metal-only ECO, and the testbench on them
+eco-sources:
+	scripts/eco_apply.sh $(BUILD)/eco/src
+
+eco-bench: eco-sources
+	BENCH_SOURCES=$(BUILD)/eco/src BENCH_BUILD=$(BUILD)/eco/bench scripts/run_bench.sh
+	BENCH_SOURCES=$(BUILD)/eco/src BENCH_BUILD=$(BUILD)/eco/bench scripts/run_bench.sh +test=pixblank
 
 # Tool-specific rules: synthesis and equivalence
 include tools/tools.mk

@@ -13,21 +13,34 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
+# Take rtl, tb and model from BENCH_SOURCES if given, such as a patched copy
+src=
+if [ -n "${BENCH_SOURCES:-}" ]; then
+  if ! src=$(cd "$BENCH_SOURCES" && pwd); then
+    echo "bench: no source folder $BENCH_SOURCES"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+  echo "bench: sources from $src"
+  src=$src/
+fi
+
 cd "$root"
 mkdir -p "$build"
 
 # Build with a compile job for each thread
 jobs=${THREADS:-4}
 echo "bench: building in $build with $jobs jobs"
-rtl=$(ls rtl/*.sv | grep -v -e rtl/tcon_pkg.sv)
+rtl=$(ls ${src}rtl/*.sv | grep -v -e "${src}rtl/tcon_pkg.sv")
 rm -f "$build/obj/Vtcon_tb"
 verilator --cc --exe --main --timing -j "$jobs" --output-split 4000 --output-split-cfuncs 4000 --top-module tcon_tb \
   -Mdir "$build/obj" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
-  rtl/tcon_pkg.sv $rtl tb/cells/*.sv \
+  "${src}rtl/tcon_pkg.sv" $rtl ${src}tb/cells/*.sv \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  model/tcon_model_pkg.sv tb/tcon_led_monitor.sv tb/tcon_panel_monitor.sv tb/tcon_tb.sv \
+  "${src}model/tcon_model_pkg.sv" "${src}tb/tcon_led_monitor.sv" "${src}tb/tcon_panel_monitor.sv" \
+  "${src}tb/tcon_tb.sv" \
   > "$build/build.log" 2>&1
 
 # Compile the testbench's main process without optimisation
