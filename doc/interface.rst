@@ -738,13 +738,23 @@ Where the order is free, the table says so, and a testbench must accept either o
        STATS_VALID and FIELD_VALID clear and stay clear while the bit is set. The solver and the
        LED link run on. A solve in progress completes, and it sets its FIELD_VALID bit only if
        the pixel path has left reset by then. An LED transfer in progress completes, and
-       whether it is latched is free.
+       whether it is latched is free. Release 1.2 changes the LED side (next row).
    * - LEDs while PIX_RESET is set during video
      - The LEDs keep the intensities last latched, although the panel outputs are low. The
        video time-out is not reset by PIX_RESET and keeps counting from the last accepted
        VSYNC. The LEDs change only when it expires and blanks them, or earlier when the first
-       field transfer after the pixel path restarts is latched. This is a known weakness and
-       is open.
+       field transfer after the pixel path restarts is latched. This is a known weakness of
+       release 1.1, whose layout lacks the fix below.
+   * - LEDs when PIX_RESET rises (release 1.2)
+     - Each rise of PIX_RESET, by a write of 1 while the bit is 0 or by the end of an MBIST run
+       that finds it 0, requests the blank transfer that MBIST start and the video time-out
+       send, one clk cycle after the bit changes: the LED link drops any transfer in progress,
+       unlatched, and sends one frame of zeros, latched at once (about 34 us). Writing 1 while
+       the bit is set sends nothing. The LEDs stay dark until the first field transfer after
+       the pixel path restarts is latched. If you clear the bit and video restarts before the
+       blank is latched, that field transfer replaces the blank. Release 1.2 is to make this
+       change in metal on spare cells. Its RTL stands as a patch in ``eco/``, and no signed-off
+       layout has it yet.
    * - PIX_RESET written 0
      - ``vid_in`` discards input until the next rising edge of VSYNC, which starts field R with
        frame parity 0.
