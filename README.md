@@ -26,6 +26,28 @@ applicable. Its own checks passed 10 of 10 and its bad-input cases 16 of 16.
 same design, constraints and flow without the build-folder and CI changes (runs 27 and 28).
 Release 1.0 is commit 56a3e00 (runs 19 and 20, SIGNOFF PASS).
 
+**Release 1.2 is in progress and not signed off.** It adds spare cells to the layout and makes
+its first metal-only fix with them: each rise of CONTROL.PIX_RESET blanks the LEDs (interface
+specification, section on PIX_RESET during video). What stands so far:
+
+* The spare-cell plan (specification, section Floorplan and clocking) and `flow/spare_cells.tcl`,
+  which adds 40 groups (564 cells, 9,326 um2, 84 scan flops) when the flow's setting
+  `TCON_SPARES` is 1. It is 0 by default, so `make` still builds release 1.1's layout byte for
+  byte. Run 31 placed and routed the spares as a trial: chains 704 to 705 flops, floorplan check,
+  placed-design gate and both equivalence proofs passed, router clean (`runs/run31-spare-cells.rst`).
+* The RTL and testbench changes as patches in `eco/`, applied to a copy by `make eco-bench`: the
+  12 runs and the new `+test=pixblank` pass on the patched sources, and `pixblank` fails its
+  checks on the release 1.1 RTL.
+* `flow/eco_pix_reset.tcl` (`make -f flow/flow.mk eco-pix-reset`), which made the fix on run 31's
+  routed database with four spare cells: no cell added, removed, moved or resized, 9 nets
+  rerouted, Metal2 to Metal5 and Via1 to Via4 changed, TopMetal1 and TopMetal2 unchanged, and the
+  netlist proved equal to the patched RTL's synthesis (`runs/run32-eco-trial.rst`).
+
+Still to do for 1.2: the spares on by default, the base layout's sign-off, the ECO's own sign-off
+configuration with its frozen table and targets, the gate-level runs of the ECO netlist (the new
+test, MBIST and scan shift), mutants and coverage on the patched RTL, `pixblank` in the sign-off's
+bench list, and the hand-off views of the ECO chip.
+
 Release 1.1 changes four things from release 1.0:
 
 * **SPI input timing.** A mode 0 host changes `spi_mosi` and `spi_cs_n` at the falling SCLK
@@ -158,6 +180,10 @@ sign-off, the functional workload's power run, the project's own checks and the 
 cases, in about 100 minutes on 8 cores. `make own-checks` and `make own-cases` run the
 last two alone on a built chip; each own check must fail its bad input.
 
+`make eco-bench` runs the testbench on the sources patched for release 1.2's fix (`eco/`), and
+`make -f flow/flow.mk eco-pix-reset` makes that fix in metal on a routed layout with spare cells
+(`TCON_SPARES=1`).
+
 `build/` is the build folder. Make it a link to a folder of your own (for example under
 `/var/cache`) before the first build, or give another folder as `BUILD` (`make signoff
 BUILD=/var/cache/tcon`); every step, the sign-off included, follows it. It is never committed.
@@ -177,7 +203,8 @@ with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `rtl/` | SystemVerilog RTL, one module per file; top `tcon_chip` with the pad ring and `u_core` |
 | `model/`, `tb/` | Reference model and the chip testbench; `tb/unit/` unit benches, `tb/gate/` gate-level benches, `tb/cells/` simulation models of kit cells |
 | `constraints/` | SDC for each mode (func, mbist, tap, shift, capture) and for the layout flow |
-| `flow/` | Floorplan, pad ring, power grid, scan, clock tree, routing and GDS scripts and settings |
+| `flow/` | Floorplan, pad ring, power grid, scan, spare cells, clock tree, routing, GDS and metal-only ECO scripts and settings |
+| `eco/` | Patches of the RTL and testbench for release 1.2's metal-only fix, applied to a copy |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | CI and the project's own checks |
 | `runs/` | Table of the layout runs and a record of each run that decided something |
