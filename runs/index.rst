@@ -272,19 +272,20 @@ beside this table.
      - 0 (DRC deck without the kit's extra rules)
      - 722,434
    * - 31
-     - trial: run 26's netlist with 40 spare-cell groups, to the routed layout; no GDS, no sign-off
-     - +1.259 (ECO stage estimate)
+     - trial: run 26's netlist with 40 spare-cell groups, to the routed layout; no GDS; sign-off
+       slack, electrical and clocks only
+     - +0.265 (sign-off)
      - 0
-     - +0.130 (ECO stage estimate, fast)
+     - +0.136 (sign-off, fast)
      - 0
      - 0 (router)
      - 705,306 (placement)
    * - 32
      - trial: pixel-reset blank in metal on run 31 (4 spare cells, 9 nets rerouted, Metal2 to
-       Metal5 and Via1 to Via4 changed); no sign-off
-     - +0.381 (flow's view)
+       Metal5 and Via1 to Via4 changed); sign-off slack, electrical and clocks only
+     - +0.264 (sign-off)
      - 0
-     - +0.130 (flow's view, fast)
+     - +0.136 (sign-off, fast)
      - 0
      - 0 (router)
      - as run 31

@@ -65,3 +65,10 @@ spare ``vid_clk`` flops, the nearest to those scan-in pads, so an ECO that uses 
 chain's head. Measured with spares, the freeze-area script asks for a core 1749.6 um wide
 against the fixed 1747.2 um; the freeze rule counts the freeze netlist only, which has no
 spares, and the placed utilization stays under the 60% limit.
+
+After run 32, the sign-off's slack, electrical and clocks checks (``--only
+slack,electrical,clocks``) were run on this layout: 105 of 105, 46 of 46 and 70 of 70 items
+passed, with +0.265 ns of setup and +0.136 ns of hold (run 26: +1.092 and +0.087). The worst setup
+path is the bound on ``rst_n`` into the ``vid_clk`` reset synchronizer's scan bypass
+(``u_vid_pix_reset.u_bypass``), 8.333 ns by ``set_max_delay``, which the spares' placement
+lengthened. It was not looked into further.

@@ -88,3 +88,8 @@ RTL, both with ``test_mode`` low. As a check of the check, the base netlist agai
 synthesis did not pass (no answer, exit 2). The script stops when run a second time on its own
 result, and any router report that it cannot read fails it. Not run: the sign-off of the variant,
 the scan flush through the changed chain, and the shift and capture timing.
+
+The sign-off's slack, electrical and clocks checks on the ECO variant (``-D
+layout_variant=eco_pix_reset``, run on a folder that links the variant's results and run 31's
+synthesis) passed 105 of 105, 46 of 46 and 70 of 70 items, with +0.264 ns of setup and +0.136 ns
+of hold, against +0.265 ns and +0.136 ns on run 31. The rest of the sign-off was not run.
