@@ -133,3 +133,7 @@ it. Before the lanes, the same CI from a fresh clone of commit 7fcb210 took 2,15
 ``THREADS=7``, of which 620 s were the testbench step and 1,383 s the function step. The machine
 has 15 cores, and a machine with only four was not tried, so CI there may take longer than this
 run did.
+
+A last CI run in the same way at commit b7a845b, with the spare-cell setting and the ECO patches
+in place and ``THREADS=8``, passed 11 of 11 steps in 990 s (16 minutes 30 seconds for the whole
+``.ci/run``), the mutants' lane being the longest.

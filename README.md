@@ -169,8 +169,8 @@ check, the equivalence of the placed netlist with the RTL and the early constrai
 every mode. It uses every core of the machine unless `THREADS` is given, and gives the mutants
 at least four. From a fresh clone with an empty HOME and a build folder of its own, on a 15-core
 machine with `THREADS=4`, every step passed in 1,174 s, 19.6 minutes, at commit 439f31f while two sign-off runs
-shared the machine (`runs/run27-release.rst`); the same CI had taken 2,152 s with 7 threads
-before the lanes.
+shared the machine (`runs/run27-release.rst`), and in 990 s with `THREADS=8` at commit b7a845b;
+the same CI had taken 2,152 s with 7 threads before the lanes.
 `make test` runs the testbench alone (12 runs, about 35 s, after a build of about a minute).
 `make gds` builds the chip from a clean checkout to the GDS in about 25 minutes on 8 cores, most
 of it in the metal fill, and `make views` writes the hand-off views (GDS, LEF, Liberty at slow
