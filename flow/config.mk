@@ -63,8 +63,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TCON_SCAN_CHAINS = 8
-# Spare cell groups, added after the first placement and ahead of the scan stitching (off by default)
-export TCON_SPARES ?= 0
+# Spare cell groups, added after the first placement and ahead of the scan stitching
+export TCON_SPARES ?= 1
 export TCON_SPARES_TCL = $(FLOW_DIR)/spare_cells.tcl
 export TCON_SPARES_REPORT = $(WORK_HOME)/spare_cells.rpt
 # The SPI receive logic is fenced at its pads, and the panel output registers are fixed at the

@@ -34,9 +34,9 @@ STAGE_SETTINGS = $(addprefix $(PROJECT_DIR)/flow/,config.mk pad.tcl make_tracks.
   floorplan.tcl pdn.tcl place_regions.tcl scan_stitch.tcl spare_cells.tcl constraints.tcl place_repair.tcl cts_prepare.tcl cts.tcl \
   global_route.tcl)
 
-# Spare cell groups: 1 adds them, 0 leaves the layout as released. The choice goes into the
+# Spare cell groups: 1 adds them (release 1.2), 0 builds release 1.1's layout. The choice goes into the
 # inputs hash, so that switching it in a build folder starts the flow again.
-TCON_SPARES ?= 0
+TCON_SPARES ?= 1
 
 layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
