@@ -98,18 +98,23 @@ KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_WORK = $(LAYOUT_WORK)/objects/ihp-sg13g2/tcon/base
 KLAYOUT_SG13 = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 
+# finish_gds RESULTS WORK: seal, kit fill and own fill of RESULTS/6_1_merged.gds into RESULTS/6_final.gds
+define finish_gds
+	mkdir -p $(2)
+	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=seal \
+	  -rd input=$(1)/6_1_merged.gds -rd output=$(2)/6_2_sealed.gds
+	$(KLAYOUT_SG13) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$(2)/6_3_filled.gds $(2)/6_2_sealed.gds
+	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=flatten \
+	  -rd reference=$(2)/6_2_sealed.gds -rd input=$(2)/6_3_filled.gds \
+	  -rd output=$(2)/6_4_flat.gds
+	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=fill \
+	  -rd input=$(2)/6_4_flat.gds -rd output=$(1)/6_final.gds
+endef
+
 gds: final
 	$(ORFS) gds
-	mkdir -p $(GDS_WORK)
-	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=seal \
-	  -rd input=$(LAYOUT_RESULTS)/6_1_merged.gds -rd output=$(GDS_WORK)/6_2_sealed.gds
-	$(KLAYOUT_SG13) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$(GDS_WORK)/6_3_filled.gds $(GDS_WORK)/6_2_sealed.gds
-	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=flatten \
-	  -rd reference=$(GDS_WORK)/6_2_sealed.gds -rd input=$(GDS_WORK)/6_3_filled.gds \
-	  -rd output=$(GDS_WORK)/6_4_flat.gds
-	$(KLAYOUT_SG13) -r $(PROJECT_DIR)/flow/gds_finish.py -rd step=fill \
-	  -rd input=$(GDS_WORK)/6_4_flat.gds -rd output=$(LAYOUT_RESULTS)/6_final.gds
+	$(call finish_gds,$(LAYOUT_RESULTS),$(GDS_WORK))
 
 # Write the placed DEF, its figures and a picture
 # The picture needs OpenROAD's own viewer.
@@ -162,7 +167,8 @@ placed-netlist:
 # Hand-off views of the routed chip: GDS, LEF, Liberty at slow and fast, netlist, SPEF at the three
 # sign-off corners and the constraints of each mode
 VIEWS_WORK = $(LAYOUT_WORK)
-VIEWS_RESULTS = $(VIEWS_WORK)/results/ihp-sg13g2/tcon/base
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS = $(VIEWS_WORK)/results/ihp-sg13g2/tcon/$(VIEWS_VARIANT)
 VIEWS_DIR = $(VIEWS_WORK)/views
 VIEW_MODES = func mbist tap shift capture
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -171,7 +177,7 @@ IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 view_libs = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(1).lib $(IO_LIB_DIR)/sg13g2_io_$(2).lib \
   $(foreach size,256x48 512x16 512x32 512x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(3).lib)
-VIEWS_RUN = $(ORFS) run WORK_HOME=$(VIEWS_WORK) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+VIEWS_RUN = $(ORFS) run WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
   TCON_VIEWS_DIR=$(VIEWS_DIR) TCON_VIEW_SDC_DIR=$(PROJECT_DIR)/constraints
 VIEW_FILES = tcon_chip.gds tcon_chip.lef tcon_chip.v \
   tcon_chip_slow_1p08V_125C.lib tcon_chip_fast_1p32V_m40C.lib \
@@ -198,10 +204,11 @@ views:
 	ls -l $(VIEWS_DIR)
 
 # Picture of the routed chip for the README, small enough to commit
+PICTURE_VARIANT ?= base
 routed-picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=routed_picture \
-	  TCON_ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def TCON_PICTURE=$(PROJECT_DIR)/doc/figures/tcon_routed.png
+	  TCON_ROUTED_DEF=$(LAYOUT_WORK)/results/ihp-sg13g2/tcon/$(PICTURE_VARIANT)/6_final.def TCON_PICTURE=$(PROJECT_DIR)/doc/figures/tcon_routed.png
 
 # Panel output path of a routed layout: wire, RAM paths and clock-to-pad delays, one corner a session
 # The figures and logs go to PANEL_WORK, so that a signed-off layout is read where it lies and left
@@ -226,19 +233,37 @@ panel-path:
 	test -s $(PANEL_WORK)/panel_path_slow_1p08V_125C.txt -a -s $(PANEL_WORK)/panel_path_fast_1p32V_m40C.txt
 
 # Metal-only ECO of the routed layout in spare cells (pixel-reset blank), as a layout variant
-# The base must be a layout with spare cells (TCON_SPARES=1); the script stops on any other.
+# The base must be a layout with spare cells (TCON_SPARES=1); the script stops on any other. The
+# variant is made again when the base database, the script or the constraints change in content.
 ECO_BASE ?= $(LAYOUT_RESULTS)
 ECO_WORK ?= $(LAYOUT_WORK)
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/tcon/eco_pix_reset
+ECO_GDS_WORK = $(ECO_WORK)/objects/ihp-sg13g2/tcon/eco_pix_reset
 ECO_RUN = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco_pix_reset
+ECO_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(PROJECT_DIR)/flow/eco_pix_reset.tcl \
+  $(PROJECT_DIR)/flow/gds_finish.py $(PROJECT_DIR)/constraints/*.sdc
 
 .PHONY: eco-pix-reset
 eco-pix-reset:
 	test -s $(ECO_BASE)/6_final.odb -a -s $(ECO_BASE)/6_final.sdc
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_WORK)/eco_pix_reset.rpt
+	mkdir -p $(ECO_RESULTS)
+	sha256sum $(ECO_INPUTS) | sed 's|  .*/|  |' > $(ECO_RESULTS)/inputs.sha256.new
+	if cmp -s $(ECO_RESULTS)/inputs.sha256.new $(ECO_RESULTS)/inputs.sha256 && \
+	  test -s $(ECO_RESULTS)/6_final.gds -a -s $(ECO_RESULTS)/6_final.def; then \
+	  echo "eco-pix-reset: inputs unchanged, $(ECO_RESULTS) stands"; \
+	else \
+	  rm -f $(ECO_RESULTS)/inputs.sha256 $(ECO_RESULTS)/6_* $(ECO_WORK)/eco_pix_reset.rpt && \
+	  $(MAKE) -f $(FLOW_MK) eco-pix-reset-build && \
+	  mv $(ECO_RESULTS)/inputs.sha256.new $(ECO_RESULTS)/inputs.sha256; \
+	fi
+
+.PHONY: eco-pix-reset-build
+eco-pix-reset-build:
 	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_pix_reset.tcl RUN_LOG_NAME_STEM=6_0_eco_pix_reset \
 	  TCON_ECO_BASE=$(ECO_BASE) TCON_ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 	  TCON_ECO_REPORT=$(ECO_WORK)/eco_pix_reset.rpt
 	test -s $(ECO_RESULTS)/6_1_fill.odb -a -s $(ECO_WORK)/eco_pix_reset.rpt
 	$(ECO_RUN) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call finish_gds,$(ECO_RESULTS),$(ECO_GDS_WORK))
+	test -s $(ECO_RESULTS)/6_final.def -a -s $(ECO_RESULTS)/6_final.gds
