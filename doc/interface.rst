@@ -744,7 +744,7 @@ Where the order is free, the table says so, and a testbench must accept either o
        video time-out is not reset by PIX_RESET and keeps counting from the last accepted
        VSYNC. The LEDs change only when it expires and blanks them, or earlier when the first
        field transfer after the pixel path restarts is latched. This is a known weakness of
-       release 1.1, whose layout lacks the fix below.
+       release 1.1 and of release 1.2's base layout, which lack the fix below.
    * - LEDs when PIX_RESET rises (release 1.2)
      - Each rise of PIX_RESET, by a write of 1 while the bit is 0 or by the end of an MBIST run
        that finds it 0, requests the blank transfer that MBIST start and the video time-out
@@ -752,9 +752,9 @@ Where the order is free, the table says so, and a testbench must accept either o
        unlatched, and sends one frame of zeros, latched at once (about 34 us). Writing 1 while
        the bit is set sends nothing. The LEDs stay dark until the first field transfer after
        the pixel path restarts is latched. If you clear the bit and video restarts before the
-       blank is latched, that field transfer replaces the blank. Release 1.2 is to make this
-       change in metal on spare cells. Its RTL stands as a patch in ``eco/``, and no signed-off
-       layout has it yet.
+       blank is latched, that field transfer replaces the blank. Release 1.2 makes this
+       change in metal on spare cells, and only its ECO layout has it (see the integration
+       notes, section Hand-off views). Its RTL stands as a patch in ``eco/``.
    * - PIX_RESET written 0
      - ``vid_in`` discards input until the next rising edge of VSYNC, which starts field R with
        frame parity 0.

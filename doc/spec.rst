@@ -390,6 +390,14 @@ only, not by the pixel-path reset. It is armed by each accepted VSYNC, stays una
 ``rst_n`` until the first one, and re-arms at the next accepted VSYNC after it fires. The same
 blank transfer is sent once when ``rst_n`` is released and once at MBIST start.
 
+**Pixel-path reset and the LEDs.** In release 1.2 each rise of CONTROL.PIX_RESET, by an SPI write
+or at the end of an MBIST run, requests the same blank transfer, one ``clk`` cycle after the bit
+changes. A transfer in progress is dropped unlatched, as for the other blank requests, and writing
+1 while the bit is set requests nothing. The LEDs stay dark until the first field transfer after
+the pixel path restarts is latched. Release 1.2 makes this change in metal on spare cells (see
+Floorplan and clocking), so only its ECO layout has it. Release 1.1 and release 1.2's base layout
+keep the last latched intensities until the video time-out fires.
+
 **Coordinates.** In ``clk``, after the FIFO, a line is one run of DE high. The pixel index x
 restarts at 0 at each rise of DE, and the line index y counts the runs since the field start.
 The zone and in-zone coordinates are kept as counters:
@@ -1121,8 +1129,9 @@ shift simulation flushes them. The outline, rows, halos, pin sides and grid are 
 freeze utilization (55.8%) is unchanged, since spares are not part of the freeze netlist.
 
 A metal-only fix reconnects spare cells and leaves every cell where it is. It changes the wires of
-the touched nets on Metal1 to Metal5 and their vias, and nothing on TopMetal1, TopMetal2 or their
-vias, which carry the power grid.
+the touched nets on Metal2 to Metal5 and Via1 to Via4. Metal1 holds the cells' pins and rails, and
+the router keeps signal wires off it, so its mask stays. Nothing changes on TopMetal1, TopMetal2 or
+their vias, which carry the power grid.
 
 
 Power
