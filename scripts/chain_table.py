@@ -13,6 +13,7 @@ CHAIN = re.compile(r'^chain (\d+) scan_in (\S+) scan_out (\S+) length (\d+) lock
 INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);', re.S | re.M)
 CONNECTION = re.compile(r'\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)')
 OUTPUT_PINS = {'Q', 'Q_N', 'X', 'Y', 'GCLK', 'p2c', 'L_HI', 'L_LO'}
+SPARE_PREFIX = 'spare_'
 BEGIN_MARK = '.. chain table begin'
 END_MARK = '.. chain table end'
 
@@ -243,7 +244,8 @@ def segments_of(index, chain, elements):
         raise TableError(f'chain {index}: traced domains {traced_domains}, the report gives {chain["domains"]}')
     if len(lockups) != chain['lockups']:
         raise TableError(f'chain {index}: {len(lockups)} lockup latches traced, the report gives {chain["lockups"]}')
-    return segments, lockups
+    spares = [name for _, name, _ in flops if name.startswith(SPARE_PREFIX)]
+    return segments, lockups, spares
 
 
 # Write the table between its two marker comments
@@ -254,12 +256,13 @@ def write_table(chains, traced, pads, run):
         '',
         f'.. list-table:: Scan chains ({run})',
         '   :header-rows: 1',
-        '   :widths: 7 14 14 8 30 27',
+        '   :widths: 7 14 14 8 8 28 25' if traced else '   :widths: 7 14 14 8 30 27',
         '',
         '   * - Chain',
         '     - Scan in',
         '     - Scan out',
         '     - Length',
+    ] + (['     - Spare flops'] if traced else []) + [
         '     - Clock domains in chain order' + (' (flops)' if traced else ''),
         '     - Lockup latches' + ('' if traced else ' (count)'),
     ]
@@ -269,8 +272,10 @@ def write_table(chains, traced, pads, run):
         pad_out = pads.get(chain['scan_out'])
         if pad_in is None or pad_out is None:
             raise TableError(f'chain {index}: {chain["scan_in"]} or {chain["scan_out"]} is not in the pad script')
+        spare_cell = []
         if index in traced:
-            segments, lockups = traced[index]
+            segments, lockups, spares = traced[index]
+            spare_cell = [f'     - {len(spares)}']
             domains = ', '.join(f'{domain} ({count})' for domain, count in segments)
             latches = ', '.join(f'``{name}`` ({first} to {second})' for name, first, second in lockups)
         else:
@@ -281,6 +286,7 @@ def write_table(chains, traced, pads, run):
             f'     - ``{chain["scan_in"]}`` ({pad_in})',
             f'     - ``{chain["scan_out"]}`` ({pad_out})',
             f'     - {chain["length"]}',
+        ] + spare_cell + [
             f'     - {domains}',
             f'     - {latches}',
         ]
@@ -322,10 +328,10 @@ def main():
             for index in sorted(chains):
                 elements = trace_chain(cells, drivers, pads_in_netlist, index, chains[index])
                 traced[index] = segments_of(index, chains[index], elements)
-                segments, lockups = traced[index]
+                segments, lockups, spares = traced[index]
                 say(f'chain {index}: {chains[index]["length"]} flops in '
                     + ', '.join(f'{domain} ({count})' for domain, count in segments)
-                    + f', {len(lockups)} lockup latches')
+                    + f', {len(lockups)} lockup latches, {len(spares)} spare flops')
         table = write_table(chains, traced, pads, arguments.run)
         if arguments.into:
             put_into(arguments.into, table)
