@@ -5,15 +5,26 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BUILD:-build}
-results=$build/tcon/results/ihp-sg13g2/tcon/base
-placed=$build/tcon/placed.def
-chain_report=$build/tcon/scan_chains.rpt
-cases=$build/cases
-export SIM_THREADS=4 LAYOUT_CHECK_THREADS=4
+export SIM_THREADS=${SIM_THREADS:-4} LAYOUT_CHECK_THREADS=${LAYOUT_CHECK_THREADS:-4}
 export PYTHON_EXE=${PYTHON_EXE:-python3}
 
-# Keep the simulator's compile cache in the cases folder; every gate-level input is passed by path
-export BUILD=$cases
+# Take the layout variant; an ECO keeps the base's placement, so its floorplan cases edit its routed DEF
+export LAYOUT_VARIANT=${LAYOUT_VARIANT:-base}
+if ! source scripts/layout_variant.sh "$build"; then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+results=$variant_results
+if [ "$layout_variant" = base ]; then
+  placed=$build/tcon/placed.def
+else
+  placed=$results/6_final.def
+fi
+chain_report=$build/tcon/scan_chains.rpt
+cases=$build/cases/$layout_variant
+
+# Keep the simulations and their compile cache in the cases folder
+export GATESIM_DIR=$cases/gatesim
 
 # Find the kit and the flow's platform
 for variable in FLOW_HOME PDK_ROOT; do
@@ -34,7 +45,7 @@ passed=0
 failed=0
 misses=()
 mkdir -p "$cases"
-echo "cases: routed chip in $build/tcon, bad inputs and logs in $cases"
+echo "cases: layout $layout_variant in $results, bad inputs and logs in $cases"
 
 # Make a case's folder and its bad input; a bad input that cannot be made fails the case
 # prepare NAME [COMMAND ...]
@@ -205,6 +216,40 @@ prepare $name "$PYTHON_EXE" tests/cases/make_cases.py tm2-lines --out "$input" \
     'check_tm2_spacing: worst case: 4\.000 um' \
     'check_tm2_spacing: [0-9]+ TopMetal2 pairs are closer than 5 um along more than 50 um' \
     -- "$PYTHON_EXE" scripts/check_tm2_spacing.py "$input"
+
+# ECO masks, which only an ECO variant runs against its base
+if [ "$layout_variant" != base ]; then
+
+  # Add a TopMetal1 square to the ECO's GDS
+  name=eco-masks
+  input=$cases/$name/6_final_topmetal1.gds
+  prepare $name "$PYTHON_EXE" tests/cases/make_cases.py gds-shape --gds "$results/6_final.gds" --layer 126 \
+      --out "$input" \
+    && run_case $name "$input" \
+      'differs: 126/0 TopMetal1\.drawing +1 polygons +4\.000 um\^2 .*NOT ALLOWED' \
+      'check_eco_masks: [0-9]+ layers outside Metal2 to Metal5 and Via1 to Via4 differ: .*126/0 TopMetal1' \
+      '^check_eco_masks: FAIL$' \
+      -- "$PYTHON_EXE" scripts/check_eco_masks.py "$base_results/6_final.gds" "$input"
+
+  # Write the base's GDS again, equal in geometry and not in bytes
+  name=eco-masks-same
+  input=$cases/$name/6_final.gds
+  prepare $name "$PYTHON_EXE" tests/cases/make_cases.py gds-copy --gds "$base_results/6_final.gds" --out "$input" \
+    && run_case $name "$input" \
+      'check_eco_masks: [0-9]+ of [0-9]+ layer/datatype pairs are equal, 0 differ' \
+      'check_eco_masks: no layer differs between the base and the ECO' \
+      '^check_eco_masks: FAIL$' \
+      -- "$PYTHON_EXE" scripts/check_eco_masks.py "$base_results/6_final.gds" "$input"
+
+  # Leave out the ECO's GDS
+  name=eco-masks-missing
+  input=$cases/$name/6_final.gds
+  prepare $name \
+    && run_case $name "$input" \
+      'check_eco_masks: cannot read .*6_final\.gds: no such file' \
+      '^check_eco_masks: FAIL$' \
+      -- "$PYTHON_EXE" scripts/check_eco_masks.py "$base_results/6_final.gds" "$input"
+fi
 
 # Clock slew: constraints that limit clock-path slew, on one line and split over two
 for folder in clock_slew_limit clock_slew_limit_split; do

@@ -26,7 +26,8 @@ proc input_file { variable default } {
 # DESIGN_DB is an .odb of the layout flow, or a DEF read over the LEF files in LEF_FILES.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [expr { [info exists ::env(BUILD)] ? $::env(BUILD) : "build" }]
-set design_db [input_file DESIGN_DB [file join $root $build tcon/results/ihp-sg13g2/tcon/base/6_final.odb]]
+set variant [expr { [info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) != "" ? $::env(LAYOUT_VARIANT) : "base" }]
+set design_db [input_file DESIGN_DB [file join $root $build tcon/results/ihp-sg13g2/tcon/$variant/6_final.odb]]
 set spef_file [input_file SPEF_FILE "[file rootname $design_db].spef"]
 set sdc_file [input_file SDC_FILE [file join $root constraints/func.sdc]]
 if { [info exists ::env(LIB_FILES)] && [llength $::env(LIB_FILES)] > 0 } {

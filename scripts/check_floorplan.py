@@ -122,7 +122,8 @@ def main():
             print(f"check_floorplan: missing input {path}", flush=True)
             return 2
 
-    print(f"check_floorplan: reading {args.def_file}", flush=True)
+    linked = f" ({os.path.realpath(args.def_file)})" if os.path.islink(args.def_file) else ""
+    print(f"check_floorplan: reading {args.def_file}{linked}", flush=True)
     sizes = read_lef_sizes(args.lef)
     components, blockages, nets = read_def(args.def_file)
     settings = read_make_variables(args.config)
@@ -279,9 +280,11 @@ def main():
                     queue.append(drives[inst].get("Y"))
         return found, seen
 
+    # Hold repair of a routed layout puts up to six delay cells before an output pad, so the walk
+    # back to the mux takes up to 32 cells
     def mux_of(port):
         net = next(net for net, pins in nets.items() if (port_pad[port], "c2p") in pins)
-        for _ in range(8):
+        for _ in range(32):
             driver = [inst for inst, pin in nets[net] if inst != port_pad[port]
                       and pin in ("X", "Y")]
             if not driver:

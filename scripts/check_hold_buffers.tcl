@@ -13,7 +13,8 @@ proc fail { message } {
 # DESIGN_DB is an .odb of the layout flow, or a DEF read over the LEF files in LEF_FILES.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [expr { [info exists ::env(BUILD)] ? $::env(BUILD) : "build" }]
-set default_db [file join $root $build tcon/results/ihp-sg13g2/tcon/base/6_final.odb]
+set variant [expr { [info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) != "" ? $::env(LAYOUT_VARIANT) : "base" }]
+set default_db [file join $root $build tcon/results/ihp-sg13g2/tcon/$variant/6_final.odb]
 if { [info exists ::env(DESIGN_DB)] && $::env(DESIGN_DB) != "" } {
   set design_db $::env(DESIGN_DB)
 } else {

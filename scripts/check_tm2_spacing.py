@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_GDS = ROOT / os.environ.get("BUILD", "build") / "tcon/results/ihp-sg13g2/tcon/base/6_final.gds"
+DEFAULT_GDS = (ROOT / os.environ.get("BUILD", "build") / "tcon/results/ihp-sg13g2/tcon"
+               / (os.environ.get("LAYOUT_VARIANT") or "base") / "6_final.gds")
 
 # TopMetal2 drawing in the kit's layer table
 TOPMETAL2 = (134, 0)

@@ -23,6 +23,11 @@ fail() {
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
+# Find the layout variant's files; each variant simulates in a folder of its own
+# GATESIM_DIR moves the runs and the compile cache, so that callers running side by side share no file.
+source "$root/scripts/layout_variant.sh" "$build_root" || fail "cannot take the layout variant"
+gatesim_dir=${GATESIM_DIR:-$build_root/gatesim/$layout_variant}
+
 need_file() {
   [ -f "$1" ] || fail "missing file $1"
 }
@@ -58,7 +63,7 @@ take_netlist() {
   local source=$1 target=$2 edit=${3:-}
   need_file "$source"
   cp "$source" "$target"
-  say "netlist $source ($(stat -c %y "$source" | cut -d. -f1), $(wc -l < "$target") lines) copied to $target"
+  say "netlist $source ($(stat -L -c %y "$source" | cut -d. -f1), $(wc -l < "$target") lines) copied to $target"
   if [ -n "$edit" ]; then
     need_file "$edit"
     sed -i -f "$edit" "$target"
@@ -95,7 +100,7 @@ run_sim() {
   shift 3
   local start=$SECONDS
   timeout "${SIM_TIMEOUT:-600}" bash -c 'source "$0"; tool_sim "$@"' "$root/tools/sim.sh" \
-    "$top" "$list" "$sim_threads" "$build_root/gatesim/cache" "$@" 2>&1 \
+    "$top" "$list" "$sim_threads" "$gatesim_dir/cache" "$@" 2>&1 \
     | tee "$log" | grep --line-buffered -E "$show_pattern" | sed -u 's/^/    /'
   local status=${PIPESTATUS[0]}
   sim_seconds=$((SECONDS - start))

@@ -6,9 +6,9 @@ check_name=sim_mbist
 check_label=MBIST
 source "$(dirname "$0")/gatesim_common.sh"
 
-netlist=$build_root/tcon/results/ihp-sg13g2/tcon/base/6_final.v
+netlist=$variant_results/6_final.v
 edit=
-out=$build_root/gatesim/mbist
+out=$gatesim_dir/mbist
 macros="0 1 2 3 4 5 6 7 8 9 10"
 while [ $# -gt 0 ]; do
   case "$1" in

@@ -6,19 +6,21 @@ check_name=sim_reset_x
 check_label=RESET_X
 source "$(dirname "$0")/gatesim_common.sh"
 
-synth_netlist=$build_root/tcon/synth/tcon_chip.v
-routed_netlist=$build_root/tcon/results/ihp-sg13g2/tcon/base/6_final.v
+sources=$variant_sources
+synth_netlist=$variant_synth
+routed_netlist=$variant_results/6_final.v
 views="rtl synth routed"
 edit=
-out=$build_root/gatesim/reset_x
+out=$gatesim_dir/reset_x
 while [ $# -gt 0 ]; do
   case "$1" in
     --views) views=$2; shift 2 ;;
+    --sources) sources=$2; shift 2 ;;
     --synth) synth_netlist=$2; shift 2 ;;
     --routed) routed_netlist=$2; shift 2 ;;
     --edit) edit=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) fail "unknown option $1 (--views 'rtl synth routed', --synth FILE, --routed FILE, --edit SED, --out DIR)" ;;
+    *) fail "unknown option $1 (--views 'rtl synth routed', --sources DIR, --synth FILE, --routed FILE, --edit SED, --out DIR)" ;;
   esac
 done
 
@@ -41,12 +43,23 @@ for view in $views; do
   # List the sources of this view
   case "$view" in
     rtl)
-      files=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-        || fail "cannot read the RTL list from design.json"
-      {
+      # Take every path from the project root, as the sign-off does
+      # A patched copy must name its own files, or the run would check the unpatched RTL.
+      files=$(python3 -c 'import json, os, sys; print("\n".join(os.path.join(sys.argv[2], file)
+                          for file in json.load(open(sys.argv[1]))["files"]))' "$sources/design.json" "$root") \
+        || fail "cannot read the RTL list from $sources/design.json"
+      sources_real=$(realpath "$sources")
+      if [ "$sources_real" != "$(realpath "$root")" ]; then
         for file in $files; do
-          echo "$root/$file"
+          case $(realpath -m "$file") in
+            "$sources_real"/*) ;;
+            *) fail "$sources/design.json names $file, which is not in $sources" ;;
+          esac
         done
+      fi
+      say "RTL from $sources/design.json, $(echo "$files" | wc -l) files"
+      {
+        echo "$files"
         ls "$root"/tb/cells/*.sv
         sram_list
         echo "$root/tb/gate/reset_x_tb.sv"

@@ -6,10 +6,10 @@ check_name=sim_scan
 check_label=SCAN
 source "$(dirname "$0")/gatesim_common.sh"
 
-netlist=$build_root/tcon/results/ihp-sg13g2/tcon/base/6_final.v
+netlist=$variant_results/6_final.v
 report=$build_root/tcon/scan_chains.rpt
 edit=
-out=$build_root/gatesim/scan
+out=$gatesim_dir/scan
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
@@ -44,7 +44,8 @@ for chain in $(seq 0 7); do
     || fail "chain $chain runs from '$scan_in' to '$scan_out', not vid_data[$chain] to pnl_data[$chain]"
   for end in head tail; do
     name=$(echo "$line" | sed -n "s/.* $end \([^ ]*\) .*/\1/p" | sed 's/\\\([][]\)/\1/g')
-    grep -qF "\\$name " "$out/tcon_chip.v" || fail "chain $chain $end $name is not in the netlist"
+    # Escaped names end in a space, plain ones (the spare flops) come before the pin list
+    grep -qF -e "\\$name " -e " $name (" "$out/tcon_chip.v" || fail "chain $chain $end $name is not in the netlist"
   done
   plusargs+=("+length$chain=$length")
   total=$((total + length))

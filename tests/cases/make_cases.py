@@ -92,25 +92,30 @@ def chain_splice(args):
                  if pin == "SCD" and masters.get(inst, "").startswith("sg13g2_sdf")] if index is not None else []
         return loads[0] if len(loads) == 1 else None
 
-    def next_in_chain(inst):
-        """The next scan flop along the chain, through a lockup latch, and whether the link is direct."""
-        following = next_flop(inst)
-        if following is not None:
-            return following, True
-        index = pin_net.get((inst, "Q"))
-        if index is None:
-            return None, False
-        latches = [load for load, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", nets[index])
-                   if pin == "D" and "lockup" in load]
-        if len(latches) != 1:
-            return None, False
-        return next_flop_from(latches[0]), False
+    def scan_successor(inst):
+        """The scan flop or lockup latch after Q, through hold buffers, and whether Q feeds it directly."""
+        found = []
+        queue = [(pin_net.get((inst, "Q")), True)]
+        seen = set()
+        while queue:
+            index, direct = queue.pop()
+            if index is None or index in seen:
+                continue
+            seen.add(index)
+            for load, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", nets[index]):
+                master = masters.get(load, "")
+                if (pin == "SCD" and master.startswith("sg13g2_sdf")) or (pin == "D" and "lockup" in load):
+                    found.append((load, direct))
+                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    queue.append((pin_net.get((load, "X")), False))
+        return found[0] if len(found) == 1 else (None, False)
 
-    def next_flop_from(latch):
-        index = pin_net.get((latch, "Q"))
-        loads = [inst for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", nets[index])
-                 if pin == "SCD" and masters.get(inst, "").startswith("sg13g2_sdf")] if index is not None else []
-        return loads[0] if len(loads) == 1 else None
+    def next_in_chain(inst):
+        """The next scan flop along the chain, and whether the link is direct."""
+        following, direct = scan_successor(inst)
+        if following is not None and "lockup" in following:
+            return scan_successor(following)[0], False
+        return following, direct
 
     # Take the moved flops from the first run of direct links in the donor chain, from its head on
     taker = chains[args.taker]["head"]
@@ -245,6 +250,56 @@ def tm2_lines(args):
     say(f"two TopMetal2 lines 10 um wide and 200 um long, 4 um apart (one in a child cell): {args.out}")
 
 
+# Add one small rectangle on a layer of a copy of a GDS, where that layer is empty
+def gds_shape(args):
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(args.gds)
+    except RuntimeError as error:
+        fail(f"cannot read {args.gds}: {error}")
+    top = layout.cell(args.top)
+    if top is None:
+        fail(f"{args.gds} has no cell {args.top}")
+    layer = layout.layer(args.layer, args.datatype)
+    side = round(args.size / layout.dbu)
+    step = round(97.0 / layout.dbu)
+    outline = top.bbox()
+    centre = outline.center()
+    for ring in range(1, 15):
+        for dx in range(-ring, ring + 1):
+            for dy in (-ring, ring) if abs(dx) != ring else range(-ring, ring + 1):
+                x, y = centre.x + dx * step, centre.y + dy * step
+                box = db.Box(x, y, x + side, y + side)
+                if outline.contains(box.p1) and outline.contains(box.p2) \
+                        and top.begin_shapes_rec_touching(layer, box.enlarged(side, side)).at_end():
+                    top.shapes(layer).insert(box)
+                    layout.write(args.out)
+                    say(f"{args.size:g} um square on {args.layer}/{args.datatype} at ({x * layout.dbu:.3f}, "
+                        f"{y * layout.dbu:.3f}) of {args.gds}: {args.out}")
+                    return
+    fail(f"no free spot on {args.layer}/{args.datatype} found in {args.gds}")
+
+
+# Write a GDS again through KLayout, so that only its bytes change
+def gds_copy(args):
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(args.gds)
+    except RuntimeError as error:
+        fail(f"cannot read {args.gds}: {error}")
+    layout.write(args.out)
+    with open(args.gds, "rb") as first, open(args.out, "rb") as second:
+        while True:
+            first_block, second_block = first.read(1 << 24), second.read(1 << 24)
+            if first_block != second_block:
+                break
+            if not first_block:
+                fail(f"{args.out} is byte for byte the same as {args.gds}")
+    say(f"{args.gds} written again, bytes differ: {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -291,6 +346,20 @@ def main():
     command = commands.add_parser("tm2-lines")
     command.add_argument("--out", required=True)
     command.set_defaults(run=tm2_lines)
+
+    command = commands.add_parser("gds-shape")
+    command.add_argument("--gds", required=True)
+    command.add_argument("--top", default="tcon_chip")
+    command.add_argument("--layer", type=int, required=True)
+    command.add_argument("--datatype", type=int, default=0)
+    command.add_argument("--size", type=float, default=2.0)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=gds_shape)
+
+    command = commands.add_parser("gds-copy")
+    command.add_argument("--gds", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=gds_copy)
 
     args = parser.parse_args()
     try:
