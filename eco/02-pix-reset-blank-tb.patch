@@ -1,3 +1,14 @@
+--- a/design.json
++++ b/design.json
+@@ -93,7 +93,7 @@
+       "+test=dim",
+       "+test=solver",
+       "+test=format",
+-      "+test=jtag"
++      "+test=jtag +then=pixblank"
+     ]
+   },
+   "spec": "doc/spec.rst",
 --- a/tb/tcon_tb.sv
 +++ b/tb/tcon_tb.sv
 @@ -627,11 +627,13 @@
@@ -164,7 +175,7 @@
      sched.reset_pixel_path();
      sched.reset_solver($realtime);
      fmt_h_total = 176;
-@@ -2709,6 +2764,526 @@
+@@ -2709,9 +2764,564 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -178,9 +189,11 @@
 +  // Panel outputs judged low from this many clk cycles after the write
 +  localparam int PANEL_DARK_CYCLES = 24;
 +
-+  // Register changes swept around the end of a field transfer, in clk cycles after led_latch falls
-+  localparam int PIX_END_FIRST = -28;
-+  localparam int PIX_END_LAST = 3;
++  // Register changes near the end of a field transfer, in clk cycles after led_latch falls, in
++  // pairs where the outcome on the link changes: the last bit (-18, -17), the rise of led_latch
++  // (-10, -9) and its fall (-2 to 1). The points after the fall come first, while the field
++  // transfers are still lit.
++  localparam int PIX_END_POINTS [8] = '{0, 1, -18, -17, -10, -9, -2, -1};
 +
 +  // LED drivers: a shift register on each lane, taken into the intensities at the rising latch
 +  bit [511:0] driver_shift [4];
@@ -304,14 +317,14 @@
 +    pix_solve_from = -1;
 +  endtask
 +
-+  // Judge the link after PIX_RESET rose with the write that ended at t_edge: a blank transfer of 512
-+  // zeros from at most PIX_BLANK_START_CYCLES after the edge, latched at once. A field transfer that
-+  // began at t_vs (ctx, null if judged elsewhere) is dropped unlatched if it was still running, and
-+  // with must_cut it must have been. Returns the bits that field sent, its latch and the blank's
++  // Judge the link after PIX_RESET rose at t_reg with the write that ended at t_edge: a blank transfer
++  // of 512 zeros from at most PIX_BLANK_START_CYCLES after the edge, latched at once. A field transfer
++  // that began at t_vs (ctx, null if judged elsewhere) is dropped unlatched if it was still running,
++  // and with must_cut it must have been. Returns the bits that field sent, its latch and the blank's
 +  // last bit and latch (-1 where there is none).
-+  task automatic judge_pix_blank(string tag, realtime t_edge, field_context ctx, realtime t_vs, bit must_cut,
-+                                 output int sent, output realtime t_field_latch, output realtime t_last,
-+                                 output realtime t_latch);
++  task automatic judge_pix_blank(string tag, realtime t_edge, realtime t_reg, field_context ctx, realtime t_vs,
++                                 bit must_cut, output int sent, output realtime t_field_latch,
++                                 output realtime t_last, output realtime t_latch);
 +    zone_vec_t zeros;
 +    zone_vec_t words;
 +    int start;
@@ -389,6 +402,12 @@
 +          if (t_field_latch > lmon.sample_time[first + 511] + 8.5 * clk_period)
 +            fail($sformatf("%s: transfer of field %0d latched %0.1f clk cycles after its last bit", tag, ctx.index,
 +                           (t_field_latch - lmon.sample_time[first + 511]) / clk_period));
++
++          // The blank request reaches the link one clk cycle after the register change, so a latch
++          // after that edge belongs to a transfer that should have been dropped
++          if (t_field_latch > t_reg + 1.5 * clk_period)
++            fail($sformatf("%s: transfer of field %0d latched %0.1f clk cycles after PIX_RESET rose, after the blank request",
++                           tag, ctx.index, (t_field_latch - t_reg) / clk_period));
 +          lmon.latch_claimed[index] = 1;
 +          lmon.latches_checked++;
 +          lmon.frames_checked++;
@@ -412,9 +431,11 @@
 +  endtask
 +
 +  // After the blank transfer's latch at t_from nothing more is sent and the LEDs stay dark up to the
-+  // first field after the release, whose transfer then shows on them as the model says. Returns
-+  // that field's VSYNC and the time from it to its latch.
-+  task automatic judge_restart(string tag, realtime t_from, bit want_lit, output realtime t_vs, output realtime lag);
++  // first field after the release. With whole, that field's transfer must then show on the LEDs as
++  // the model says; without, the task returns at its VSYNC. Returns that VSYNC and the time from
++  // it to the latch.
++  task automatic judge_restart(string tag, realtime t_from, bit want_lit, bit whole, output realtime t_vs,
++                               output realtime lag);
 +    field_context ctx;
 +    zone_vec_t words;
 +    int extra;
@@ -437,6 +458,7 @@
 +    else
 +      $display("%s: LEDs dark up to the first VSYNC after the release, nothing sent since the blank transfer (t=%0t)",
 +               tag, t_vs);
++    if (!whole) return;
 +
 +    // The first field after the release
 +    lmon.wait_until(t_vs + (FIELD_START_CYCLES + 512 * 8 + 64) * clk_period);
@@ -504,14 +526,14 @@
 +             (t_reg - t_vs) / clk_period, field_index - 1, lit_zones(driver_shown), t_reg);
 +    #(2000);
 +    pix_release_at("pixblank a", $realtime + 5700);
-+    judge_pix_blank("pixblank a", t_edge, null, t_vs, 1'b0, sent, t_field_latch, t_last, t_latch);
++    judge_pix_blank("pixblank a", t_edge, t_reg, null, t_vs, 1'b0, sent, t_field_latch, t_last, t_latch);
 +    if (lit_zones(driver_shown) > 0)
 +      fail($sformatf("pixblank a: LEDs not dark one LED frame after PIX_RESET rose, %0d zones lit (t=%0t)",
 +                     lit_zones(driver_shown), $realtime));
 +    else if (t_latch >= 0)
 +      $display("pixblank a: LEDs latched to zero %0.1f clk cycles after the write (t=%0t)", (t_latch - t_edge) / clk_period,
 +               $realtime);
-+    judge_restart("pixblank a", t_latch >= 0 ? t_latch : $realtime, 1'b1, t_next, lag);
++    judge_restart("pixblank a", t_latch >= 0 ? t_latch : $realtime, 1'b1, 1'b1, t_next, lag);
 +  endtask
 +
 +  // PIX_RESET while the field transfer is on the link
@@ -534,11 +556,11 @@
 +             (t_reg - t_vs) / clk_period, ctx.index, samples_between(t_vs, t_reg), t_reg);
 +    #(2000);
 +    pix_release_at("pixblank b", $realtime + 5700);
-+    judge_pix_blank("pixblank b", t_edge, ctx, t_vs, 1'b1, sent, t_field_latch, t_last, t_latch);
++    judge_pix_blank("pixblank b", t_edge, t_reg, ctx, t_vs, 1'b1, sent, t_field_latch, t_last, t_latch);
 +    if (lit_zones(driver_shown) > 0)
 +      fail($sformatf("pixblank b: LEDs not dark one LED frame after PIX_RESET rose, %0d zones lit (t=%0t)",
 +                     lit_zones(driver_shown), $realtime));
-+    judge_restart("pixblank b", t_latch >= 0 ? t_latch : $realtime, 1'b0, t_next, lag);
++    judge_restart("pixblank b", t_latch >= 0 ? t_latch : $realtime, 1'b0, 1'b1, t_next, lag);
 +  endtask
 +
 +  // CONTROL = 1 written again during the blank transfer and after its latch
@@ -566,8 +588,8 @@
 +             PIX_BLANK_START_CYCLES + 512 * 8 + 200, $realtime);
 +    #(2000);
 +    pix_release_at("pixblank d", $realtime + 5700);
-+    judge_pix_blank("pixblank d", t_edge, null, t_vs, 1'b0, sent, t_field_latch, t_last, t_latch);
-+    judge_restart("pixblank d", t_latch >= 0 ? t_latch : $realtime, 1'b0, t_next, lag);
++    judge_pix_blank("pixblank d", t_edge, t_reg, null, t_vs, 1'b0, sent, t_field_latch, t_last, t_latch);
++    judge_restart("pixblank d", t_latch >= 0 ? t_latch : $realtime, 1'b0, 1'b1, t_next, lag);
 +    sent = samples_between(t_edge, t_next);
 +    latches = latches_between(t_edge, t_next);
 +    if (sent != 512 || latches != 1)
@@ -578,8 +600,10 @@
 +  endtask
 +
 +  // PIX_RESET around the end of a field transfer. The first bit of the field's transfer is seen
-+  // before the write starts, and the latch follows it after a fixed time, taken from a field
-+  // before the sweep. The register change is then placed on the clk cycle of each point.
++  // before the write starts, and the latch follows it after a fixed time, taken from the field
++  // before the sweep. The register change is then placed on the clk cycle of each point. Each
++  // point takes the first field after the release of the one before, so that field's transfer is
++  // judged against the model up to the cut or its latch, and on the LEDs only after the last point.
 +  task automatic pixblank_transfer_end();
 +    field_context ctx;
 +    realtime t_vs;
@@ -601,10 +625,10 @@
 +    int index;
 +    int latched;
 +    int cut;
++    int k;
 +    bit reached [2];
 +
 +    // Time from the first bit of a field transfer to its latch
-+    wait_fields(1);
 +    t_vs = t_field_start;
 +    lmon.wait_until(t_vs + (FIELD_START_CYCLES + 512 * 8 + 64) * clk_period);
 +    first = lmon.index_at(t_vs);
@@ -621,7 +645,8 @@
 +    cut = 0;
 +    reached = '{0, 0};
 +    wait_fields(1);
-+    for (int k = PIX_END_FIRST; k <= PIX_END_LAST; k++) begin
++    foreach (PIX_END_POINTS[point]) begin
++      k = PIX_END_POINTS[point];
 +      tag = $sformatf("pixblank c, cycle %0d", k);
 +      t_vs = t_field_start;
 +      lmon.wait_until(t_vs + FIELD_START_CYCLES * clk_period);
@@ -636,10 +661,10 @@
 +      pix_reset_at(tag, t_edge, 1'b0, ctx, t_reg);
 +      #(2000);
 +      pix_release_at(tag, $realtime + 5700);
-+      judge_pix_blank(tag, t_edge, ctx, t_vs, t_reg < t_first + (511 * 8 - 16) * clk_period, sent, t_field_latch,
-+                      t_last, t_latch);
++      judge_pix_blank(tag, t_edge, t_reg, ctx, t_vs, t_reg < t_first + (511 * 8 - 16) * clk_period, sent,
++                      t_field_latch, t_last, t_latch);
 +
-+      // A transfer over before the register change must have been latched
++      // Expect the latch of a transfer whose latch was due by the cycle after the register change
 +      if (t_field_latch >= 0) begin
 +        t_fall = t_field_latch + 8 * clk_period;
 +        latched++;
@@ -647,18 +672,19 @@
 +      end else begin
 +        cut++;
 +        outcome = "would have fallen";
-+        if (t_reg > t_fall + 0.5 * clk_period)
-+          fail($sformatf("%s: transfer of field %0d over before PIX_RESET rose, but not latched", tag, ctx.index));
++        if (t_reg > t_fall - 9.5 * clk_period)
++          fail($sformatf("%s: transfer of field %0d not latched, although its latch was due %0.1f clk cycles after PIX_RESET rose",
++                         tag, ctx.index, (t_fall - 8 * clk_period - t_reg) / clk_period));
 +      end
 +      offset = int'($floor((t_reg - t_fall) / clk_period + 0.5));
 +      if (offset == 0 || offset == 1) reached[offset] = 1;
 +      $display("%s: PIX_RESET set in clk cycle %0d after led_latch %s in field %0d, which sent %0d bits (t=%0t)",
 +               tag, offset, outcome, ctx.index, sent, $realtime);
-+      judge_restart(tag, t_latch >= 0 ? t_latch : $realtime, 1'b0, t_next, lag);
-+      wait_fields(1);
++      judge_restart(tag, t_latch >= 0 ? t_latch : $realtime, 1'b0, point == $size(PIX_END_POINTS) - 1, t_next,
++                    lag);
 +    end
 +    $display("pixblank c: %0d points, %0d with the field transfer latched and %0d with it dropped (t=%0t)",
-+             PIX_END_LAST - PIX_END_FIRST + 1, latched, cut, $realtime);
++             $size(PIX_END_POINTS), latched, cut, $realtime);
 +    if (!reached[0] || !reached[1])
 +      fail($sformatf("bench: pixblank c: the sweep never set PIX_RESET in clk cycle %s after led_latch fell",
 +                     !reached[0] ? "0" : "1"));
@@ -667,9 +693,9 @@
 +  task automatic test_pixblank();
 +    small_format();
 +    with_settings(0, 16'hFFFF, 64, 1000);
-+    pictures = '{201, 202};
++    pictures = '{110};
 +    bring_up();
-+    wait_fields(6);
++    wait_fields(4);
 +    read_solve_cycles();
 +    check_status("pixblank, video running");
 +    check_flags("pixblank, video running");
@@ -691,11 +717,73 @@
    // Main
  
    real watchdog_ms = 60.0;
-@@ -2746,6 +3321,7 @@
-       "mbist": test_mbist();
-       "resets": test_resets();
-       "jtag": test_jtag();
++  string then_name = "";
++
++  task automatic run_test(string name);
++    case (name)
++      "workload": test_workload();
++      "fields": test_fields();
++      "fifo": test_fifo();
++      "overrun": test_overrun();
++      "startup": test_startup();
++      "dim": test_dim();
++      "solver": test_solver();
++      "format": test_format();
++      "spi": test_spi();
++      "mbist": test_mbist();
++      "resets": test_resets();
++      "jtag": test_jtag();
 +      "pixblank": test_pixblank();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
+ 
+   initial begin
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+@@ -2733,21 +3343,13 @@
+     fork
+       video_loop();
+     join_none
+-    case (test_name)
+-      "workload": test_workload();
+-      "fields": test_fields();
+-      "fifo": test_fifo();
+-      "overrun": test_overrun();
+-      "startup": test_startup();
+-      "dim": test_dim();
+-      "solver": test_solver();
+-      "format": test_format();
+-      "spi": test_spi();
+-      "mbist": test_mbist();
+-      "resets": test_resets();
+-      "jtag": test_jtag();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    run_test(test_name);
++
++    // A second test in the same run, which starts with its own chip reset
++    if ($value$plusargs("then=%s", then_name)) begin
++      report_progress($sformatf("%s done, then test %s", test_name, then_name));
++      run_test(then_name);
++    end
      end_run();
+     total = errors + pmon.errors + lmon.errors + model.errors;
+     $display("bench: %0d fields, %0d panel lines (%0d pixels), %0d LED frames, %0d latches, %0d SPI table words",
+--- a/tb/unit/video_tb.sv
++++ b/tb/unit/video_tb.sv
+@@ -137,11 +137,14 @@
+     .clk(clk), .pix_rst_n(pix_rst_n), .rd_valid(word_valid), .rd_data(word)
+   );
+ 
++  // Hold pix_reset low here, because the LED receiver below clears its bits at each request and
++  // would count the last bit of a transfer that the blank cuts. The chip testbench judges that blank.
+   frame_ctrl u_frame_ctrl (
+     .clk(clk), .core_rst_n(core_rst_n), .pix_rst_n(pix_rst_n), .solver_rst_n(1'b1),
+     .word_valid(word_valid), .word(word),
+     .zone_w_cfg(zone_w_cfg), .zone_h_cfg(zone_h_cfg), .latch_line(latch_line),
+-    .vsync_timeout(vsync_timeout), .field_resync(field_resync), .mbist_start_pulse(mbist_start_pulse),
++    .vsync_timeout(vsync_timeout), .field_resync(field_resync), .pix_reset(1'b0),
++    .mbist_start_pulse(mbist_start_pulse),
+     .px_valid(px_valid), .px_code(px_code), .px_colour(px_colour), .px_parity(px_parity),
+     .px_in_grid(px_in_grid), .px_zc(px_zc), .px_ux(px_ux), .px_zr(px_zr), .px_uy(px_uy),
+     .px_line_first(px_line_first), .px_line_last(px_line_last), .field_start(field_start),

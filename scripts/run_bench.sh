@@ -13,7 +13,8 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# Take rtl, tb and model from BENCH_SOURCES if given, such as a patched copy
+# Take rtl, tb and model from BENCH_SOURCES if given, such as a patched copy, and the runs from
+# the copy's design.json unless the command line names them
 src=
 if [ -n "${BENCH_SOURCES:-}" ]; then
   if ! src=$(cd "$BENCH_SOURCES" && pwd); then
@@ -22,6 +23,16 @@ if [ -n "${BENCH_SOURCES:-}" ]; then
     exit 1
   fi
   echo "bench: sources from $src"
+  if [ $# -eq 0 ]; then
+    mapfile -t runs < <(python3 -c 'import json, sys
+for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]: print(args)' "$src/design.json")
+    if [ ${#runs[@]} -eq 0 ]; then
+      echo "bench: no runs read from $src/design.json"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    echo "bench: ${#runs[@]} runs from $src/design.json"
+  fi
   src=$src/
 fi
 
