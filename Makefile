@@ -6,8 +6,8 @@ THREADS ?= 8
 
 export BUILD THREADS
 
-.PHONY: all test bench eco-sources eco-bench early place cts route final gds views signoff own-checks own-cases \
-  ci clean
+.PHONY: all test bench eco-sources eco-bench eco-synth eco-layout early place cts route final gds views signoff \
+  signoff-tcon signoff-eco own-checks own-cases ci clean
 
 all: gds
 
@@ -15,16 +15,19 @@ all: gds
 test bench:
 	scripts/run_bench.sh
 
-# Sources patched for the metal-only ECO, and the testbench on them
+# Sources patched for the metal-only ECO, and the testbench on them with their design.json's runs
 eco-sources:
 	scripts/eco_apply.sh $(BUILD)/eco/src
 
 eco-bench: eco-sources
 	BENCH_SOURCES=$(BUILD)/eco/src BENCH_BUILD=$(BUILD)/eco/bench scripts/run_bench.sh
-	BENCH_SOURCES=$(BUILD)/eco/src BENCH_BUILD=$(BUILD)/eco/bench scripts/run_bench.sh +test=pixblank
 
 # Tool-specific rules: synthesis and equivalence
 include tools/tools.mk
+
+# Synthesis of the patched RTL, which the ECO's equivalence proofs take as their reference
+eco-synth: eco-sources
+	$(MAKE) synth SYNTH_DIR=$(BUILD)/eco/synth RTL_FILES="$(addprefix $(BUILD)/eco/src/,$(RTL_FILES))"
 
 # Layout stages, each saving its database
 place cts route final: synth
@@ -40,25 +43,45 @@ early: place
 ci:
 	$(if $(filter file,$(origin THREADS)),env -u THREADS) scripts/ci.sh
 
-# Layout from synthesis to the GDS, and the hand-off views
+# Layout from synthesis to the GDS, the metal-only ECO on it, and the hand-off views of the ECO chip
 gds: synth
 	$(MAKE) -f flow/flow.mk gds NUM_CORES=$(THREADS)
 
-views: gds
-	$(MAKE) -f flow/flow.mk views NUM_CORES=$(THREADS)
+eco-layout: gds
+	$(MAKE) -f flow/flow.mk eco-pix-reset NUM_CORES=$(THREADS)
 
-# Whole sign-off from a clean build
-# The whole run takes power from MBIST, the heavier workload, and a second run takes the
+views: eco-layout
+	$(MAKE) -f flow/flow.mk views VIEWS_VARIANT=eco_pix_reset NUM_CORES=$(THREADS)
+
+# Whole sign-off from a clean build: the base layout as tcon and the ECO as tcon_eco, side by side
+# Each whole run takes power from MBIST, the heavier workload, and a second run takes the
 # functional workload's power for comparison. Every step runs, and the target fails after the
 # last one if any failed.
-signoff: views
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff: views eco-synth
 	status=0; \
-	signoff run signoff/tcon.toml -D build=$(BUILD) --out $(BUILD)/signoff/tcon -j $(THREADS) || status=1; \
-	signoff run signoff/tcon.toml -D build=$(BUILD) -D power_workload=test=workload -D power_mode=func \
-	  --only power,ir --out $(BUILD)/signoff/tcon.workload -j $(THREADS) || status=1; \
-	scripts/own_checks.sh || status=1; \
+	$(MAKE) --no-print-directory -O -j2 -k signoff-tcon signoff-eco || status=1; \
 	scripts/check_cases.sh || status=1; \
+	LAYOUT_VARIANT=eco_pix_reset scripts/check_cases.sh || status=1; \
 	exit $$status
+
+# sign_off NAME VARIANT: whole run, workload power run and own checks of one configuration
+define sign_off
+	status=0; \
+	signoff run signoff/$(1).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(1).toml -D build=$(BUILD) -D power_workload=test=workload -D power_mode=func \
+	  --only power,ir --out $(BUILD)/signoff/$(1).workload -j $(SIGNOFF_JOBS) || status=1; \
+	LAYOUT_VARIANT=$(2) SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json \
+	  WORKLOAD_REPORT=$(BUILD)/signoff/$(1).workload/report.json scripts/own_checks.sh || status=1; \
+	exit $$status
+endef
+
+signoff-tcon:
+	$(call sign_off,tcon,base)
+
+signoff-eco:
+	$(call sign_off,tcon_eco,eco_pix_reset)
 
 own-checks:
 	scripts/own_checks.sh

@@ -19,8 +19,8 @@ gds = "$build/tcon/results/ihp-sg13g2/tcon/eco_pix_reset/6_final.gds"
 [frozen]
 start = "$build/tcon/results/ihp-sg13g2/tcon/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.2 is a metal fix of the base layout in its spare cells: the cells, fill cells, pins and clock tree stay, the power grid on TopMetal1 and TopMetal2 stays, and the router keeps signal wires off Metal1."
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "Release 1.2 is a metal fix of the base layout in its spare cells: the cells, fill cells, pins and clock tree stay, and the power grid on TopMetal1 and TopMetal2 stays with its vias. Metal1 is not held here, because this check counts the Via1 cuts with Metal1 and the fix lands new Via1 cuts on the spare cells' pins. The project's mask check holds the Metal1 mask itself."
 
 # The fix uses spare cells alone
 [[goal]]
