@@ -1119,7 +1119,9 @@ enable, chain k runs from ``vid_data[k]`` to ``pnl_data[k]``, every clock gate i
 drives every reset except the TAP's through the reset bypass of each synchronizer. Every flop
 outside the TAP is a scan flop, and a lockup latch (``sg13g2_dllrq_1``) sits at each change of
 clock domain in a chain. The latch is clocked by the domain before it and holds its data while
-that clock is high.
+that clock is high. From release 1.2 the spare flops of the layout are links of the chains too,
+placed in chain order by their position like every other flop. Their data and reset come from tie
+cells, so in capture an unused spare flop loads 0, and test patterns must expect that.
 
 Scan chains
 -----------
@@ -1127,68 +1129,80 @@ Scan chains
 The table is written by ``scripts/chain_table.py`` from the chain report of the layout flow
 (``scan_chains.rpt``) and the routed netlist, which the script traces from each scan-out pad back
 to its scan-in pad. Rerun it on the final layout with ``--run`` naming that run and ``--into`` this
-file. Run 26 has 5,553 scan flops and 17 lockup latches, with chains of 693 to 695 flops.
+file. The ECO layout of run 34 has 5,637 scan flops and 17 lockup latches, with chains of 704 to 705
+flops. 84 of the flops are spare cells (named ``spare_``), and the ECO uses one of them
+(``spare_g20_sdf_1``, chain 5) as its PIX_RESET delay flop with its scan connections unchanged, so
+the base layout's chains are the same.
 
 .. chain table begin
-.. Written by scripts/chain_table.py from the chain report and routed netlist of run 26.
+.. Written by scripts/chain_table.py from the chain report and routed netlist of run 34.
 
-.. list-table:: Scan chains (run 26)
+.. list-table:: Scan chains (run 34)
    :header-rows: 1
-   :widths: 7 14 14 8 30 27
+   :widths: 7 14 14 8 8 28 25
 
    * - Chain
      - Scan in
      - Scan out
      - Length
+     - Spare flops
      - Clock domains in chain order (flops)
      - Lockup latches
    * - 0
      - ``vid_data[0]`` (W6)
      - ``pnl_data[0]`` (E2)
-     - 695
-     - vid_clk (4), clk (470), vid_clk (221)
+     - 705
+     - 25
+     - vid_clk (3), clk (482), vid_clk (220)
      - ``scan_lockup_0_0`` (vid_clk to clk), ``scan_lockup_0_1`` (clk to vid_clk)
    * - 1
      - ``vid_data[1]`` (W7)
      - ``pnl_data[1]`` (E4)
-     - 693
-     - vid_clk (1), clk (612), vid_clk (80)
+     - 704
+     - 1
+     - vid_clk (1), clk (617), vid_clk (86)
      - ``scan_lockup_1_0`` (vid_clk to clk), ``scan_lockup_1_1`` (clk to vid_clk)
    * - 2
      - ``vid_data[2]`` (W8)
      - ``pnl_data[2]`` (E5)
-     - 694
-     - vid_clk (1), clk (682), vid_clk (11)
+     - 704
+     - 16
+     - vid_clk (1), clk (692), vid_clk (11)
      - ``scan_lockup_2_0`` (vid_clk to clk), ``scan_lockup_2_1`` (clk to vid_clk)
    * - 3
      - ``vid_data[3]`` (W10)
      - ``pnl_data[3]`` (E7)
-     - 694
-     - vid_clk (1), clk (631), vid_clk (62)
+     - 705
+     - 4
+     - vid_clk (1), clk (642), vid_clk (62)
      - ``scan_lockup_3_0`` (vid_clk to clk), ``scan_lockup_3_1`` (clk to vid_clk)
    * - 4
      - ``vid_data[4]`` (W11)
      - ``pnl_data[4]`` (E8)
-     - 694
-     - vid_clk (1), clk (689), vid_clk (4)
+     - 705
+     - 5
+     - vid_clk (1), clk (700), vid_clk (4)
      - ``scan_lockup_4_0`` (vid_clk to clk), ``scan_lockup_4_1`` (clk to vid_clk)
    * - 5
      - ``vid_data[5]`` (W12)
      - ``pnl_data[5]`` (E10)
-     - 694
-     - vid_clk (1), clk (690), vid_clk (3)
+     - 704
+     - 11
+     - vid_clk (1), clk (700), vid_clk (3)
      - ``scan_lockup_5_0`` (vid_clk to clk), ``scan_lockup_5_1`` (clk to vid_clk)
    * - 6
      - ``vid_data[6]`` (W14)
      - ``pnl_data[6]`` (E11)
-     - 694
-     - vid_clk (1), clk (687), vid_clk (6)
+     - 705
+     - 16
+     - vid_clk (1), clk (698), vid_clk (6)
      - ``scan_lockup_6_0`` (vid_clk to clk), ``scan_lockup_6_1`` (clk to vid_clk)
    * - 7
      - ``vid_data[7]`` (W15)
      - ``pnl_data[7]`` (E13)
-     - 695
-     - vid_clk (1), clk (541), spi_sclk (140), vid_clk (13)
+     - 705
+     - 6
+     - vid_clk (1), clk (551), spi_sclk (140), vid_clk (13)
      - ``scan_lockup_7_0`` (vid_clk to clk), ``scan_lockup_7_1`` (clk to spi_sclk), ``scan_lockup_7_2`` (spi_sclk to vid_clk)
 
 .. chain table end
@@ -1399,10 +1413,25 @@ record "Runs 27 to 30: release 1.1 signed off").
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed chip into ``tcon/views`` of the build folder
-(``build/`` unless ``BUILD`` names another) after the GDS, and
+The part of release 1.2 is the ECO layout: the base layout with spare cells, changed in metal so
+that each rise of CONTROL.PIX_RESET blanks the LEDs (see the interface specification, section
+PIX_RESET during video). Its GDS is ``tcon_chip.gds`` in the views, the same file as
+``tcon/results/ihp-sg13g2/tcon/eco_pix_reset/6_final.gds`` of the build folder. The base layout's
+GDS (``tcon/results/ihp-sg13g2/tcon/base/6_final.gds``) is signed off as well, but it lacks the
+fix and is not a hand-off view.
+
+Against the base, the ECO changes the masks of Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3
+and Via4, drawn and fill shapes both, because the nine rerouted nets run on those layers and the
+fill is drawn again around their new wires. Every other mask is unchanged, front end and Metal1
+included, and so are TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the power grid. The
+project's mask check (``scripts/check_eco_masks.py``) compares the two GDS files layer by layer
+and fails on any other difference.
+
+``make views`` writes the views of the ECO chip into ``tcon/views`` of the build folder
+(``build/`` unless ``BUILD`` names another) after the GDS and the ECO, and
 ``make signoff`` runs it too. To turn a copied layout into views without rebuilding it, run
-``make -f flow/flow.mk views BUILD=FOLDER`` with the layout in ``FOLDER/tcon``. Each corner is
+``make -f flow/flow.mk views VIEWS_VARIANT=eco_pix_reset BUILD=FOLDER`` with the layout in
+``FOLDER/tcon`` (``VIEWS_VARIANT=base`` writes the base layout's views). Each corner is
 written in a session of its own with only that corner's libraries loaded, and the slow corner's
 session also writes the abstract, the netlist and the constraints. None of the views is committed.
 
@@ -1476,5 +1505,7 @@ Known limits
   allows.
 * Power is given at the typical corner only. The I/O supply's share is not given apart from the
   pad cells' figure, and the functional figure comes from the testbench's reduced frames.
-* If CONTROL.PIX_RESET is set during video, the LEDs keep the intensities last latched until the
-  video time-out blanks them or the first field transfer after the restart is latched.
+* In release 1.1 and in release 1.2's base layout, if CONTROL.PIX_RESET is set during video, the
+  LEDs keep the intensities last latched until the video time-out blanks them or the first field
+  transfer after the restart is latched. The ECO layout, which is the release 1.2 part, blanks
+  them at each rise of the bit.

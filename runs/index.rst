@@ -289,6 +289,32 @@ beside this table.
      - 0
      - 0 (router)
      - as run 31
+   * - 33
+     - release 1.2 base (run 31's layout, spares by default) with seal and fill, whole sign-off in
+       the main build: SIGNOFF PASS
+     - +0.265 (sign-off)
+     - 0
+     - +0.136 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
+     - 733,239
+   * - 34
+     - ECO on run 33's database with seal and fill; sign-off logic, layout, decks and timing:
+       frozen failed on new Via1 cuts counted with Metal1, 22 checks passed
+     - +0.264 (sign-off)
+     - 0
+     - +0.136 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
+     - 733,239
+   * - 35
+     - ECO's design, bench and frozen checks after Metal1 left the held layers: passed
+     - as run 34
+     - 0
+     - as run 34
+     - 0
+     - as run 34
+     - 733,239
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -300,10 +326,11 @@ first layout with two MAC lanes", which also covers run 18, and "Run 18: MBIST a
 the final netlist", "Runs 19 and 20: clean checkout, sign-off and release", and "Runs 21 and 22: SPI receive
 fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean checkouts",
 "Run 26: TDO board load within its tables", "Runs 27 to 30: release 1.1 signed off",
-"Run 31: spare cells, a placed trial" and "Run 32: pixel-reset blank in metal, a trial on run 31".
+"Run 31: spare cells, a placed trial", "Run 32: pixel-reset blank in metal, a trial on run 31" and
+"Runs 33 to 35: the spare-cell base and the ECO, signed off".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
-later runs to it within 2%. It was last written on run 26's layout in the main build, in one run
-(``--only bench,size,placement,routing,parasitics,slack,power,exceptions,constrained,goals``).
+later runs to it within 2%. Its ``tcon`` rows were last written by run 33 on release 1.2's base layout, and its
+``tcon_eco`` rows by runs 34 and 35 on the ECO layout, all in the main build.
 Release 1.0's figures, from run 18, are in the file's history at commit 56a3e00, and run 22's at
-commit 7fcb210.
+commit 7fcb210, and release 1.1's, from run 26, at commit d23834d.
