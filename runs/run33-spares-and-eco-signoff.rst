@@ -34,6 +34,9 @@ top metals and their vias be held. Metal1 was therefore taken off the frozen tab
 bench and frozen checks on the patched sources (``--only design,bench,frozen --record``, 3
 threads): frozen passed 9 of 9 items, with cells added, removed, resized and moved all 0 and 14
 nets rerouted (the script's 9 and 5 neighbours that the router moved by a few micrometres).
+The goals check was not in those groups, so a last run of the design, bench, frozen, placement
+and goals checks (run 35 again, ``--record``) passed the goals 6 of 6, the four cell targets at 0
+among them, and recorded the solver rate.
 
 .. list-table:: Sign-off figures
    :header-rows: 1

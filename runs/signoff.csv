@@ -35,6 +35,7 @@ tcon_eco,multicycles,11
 tcon_eco,period_ns,8.333
 tcon_eco,power_mw,75.7977
 tcon_eco,setup_slack_ns,0.26405
+tcon_eco,solve_rate,0.0390625
 tcon_eco,synth_cells,38901
 tcon_eco,timed_endpoints,83928
 tcon_eco,wire_length_um,3.021e+06
