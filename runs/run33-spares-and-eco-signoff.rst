@@ -86,6 +86,11 @@ spare groups lengthened it against run 26. It meets its bound and was not change
 the ``led_blank`` flop's data input from +4.808 to +4.450 ns of setup and its reset from +4.299
 to +3.504 ns of recovery in the flow's own timing, and left the chip's worst paths where they were.
 
-Not run in the main build: the ECO's bench, coverage, mutants and gate-level simulations, its
+In a build of its own, the ECO configuration's coverage and mutants checks (``--only
+coverage,mutants``) passed on the patched sources: 98.8% of lines (1,586 of 1,605) and 97.9% of
+branches, 27 of 30 mutants and 18 of 20 control mutants caught, with the five survivors of
+release 1.0 and none drawn in the changed lines.
+
+Not run in the main build: the ECO's coverage, mutants and gate-level simulations, its
 goals and lock checks, the own checks and the bad-input cases of either layout, and the workload
 power runs. The clean-checkout run that follows runs all of them.

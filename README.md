@@ -11,44 +11,45 @@ The specification is [doc/spec.rst](doc/spec.rst), the pins and registers are in
 
 ![Routed chip](doc/figures/tcon_routed.png)
 
-The picture shows the routed chip of release 1.1 (run 26) without the top-metal grid: the pad
-ring, the four rows of macros, the solver band (upper) and pixel band (lower) between them, and
-the SPI receive fence (grey) in the north channel.
+The picture shows the routed chip of release 1.2, the ECO layout of run 34, without the top-metal
+grid: the pad ring, the four rows of macros, the solver band (upper) and pixel band (lower)
+between them, and the SPI receive fence (grey) in the north channel.
 
 ## Status
 
-**Release 1.1 is signed off.** Its commit is d23834d. `make signoff` from a fresh clone of that
-commit, with a build folder of its own given as `BUILD` (run 29), ended in
-**SIGNOFF PASS**: 29 checks passed, and lock, frozen, rebuilt, levels and faults were not
-applicable. Its own checks passed 10 of 10 and its bad-input cases 16 of 16.
-`signoff run signoff/tcon.toml --release` on that build (run 30) ended in
-**SIGNOFF PASS** as well. The same pair of runs had passed on commit 2ca302b, which holds the
-same design, constraints and flow without the build-folder and CI changes (runs 27 and 28).
-Release 1.0 is commit 56a3e00 (runs 19 and 20, SIGNOFF PASS).
+**Release 1.2 is not yet signed off.** In the main build, the whole sign-off of the base layout
+with spare cells (`tcon`, run 33) ended in **SIGNOFF PASS**, and the ECO layout (`tcon_eco`)
+passed every group of the sign-off in runs 34 and 35 but its function group, whose bench passed
+there and whose coverage and mutants passed on the patched RTL in a separate build
+(`runs/run33-spares-and-eco-signoff.rst`). `make signoff` from a fresh clone of commit bf03efe,
+with a build folder of its own (run 36), and the release runs are in progress. In run 36 the
+kernel's out-of-memory handler stopped the ECO's whole sign-off while four sign-off runs shared
+the machine, and that lane was started again in the same clone and build.
 
-**Release 1.2 is in progress and not signed off.** It adds spare cells to the layout and makes
-its first metal-only fix with them: each rise of CONTROL.PIX_RESET blanks the LEDs (interface
-specification, section on PIX_RESET during video). What stands so far:
+Release 1.2 changes three things from release 1.1. The RTL, the constraints and the floorplan are
+release 1.1's.
 
-* The spare-cell plan (specification, section Floorplan and clocking) and `flow/spare_cells.tcl`,
-  which adds 40 groups (564 cells, 9,326 um2, 84 scan flops) when the flow's setting
-  `TCON_SPARES` is 1. It is 0 by default, so `make` still builds release 1.1's layout byte for
-  byte. Run 31 placed and routed the spares as a trial: chains 704 to 705 flops, floorplan check,
-  placed-design gate and both equivalence proofs passed, router clean (`runs/run31-spare-cells.rst`).
-* The RTL and testbench changes as patches in `eco/`, applied to a copy by `make eco-bench`: the
-  12 runs and the new `+test=pixblank` pass on the patched sources, and `pixblank` fails its
-  checks on the release 1.1 RTL.
-* `flow/eco_pix_reset.tcl` (`make -f flow/flow.mk eco-pix-reset`), which made the fix on run 31's
-  routed database with four spare cells: no cell added, removed, moved or resized, 9 nets
-  rerouted, Metal2 to Metal5 and Via1 to Via4 changed, TopMetal1 and TopMetal2 unchanged, and the
-  netlist proved equal to the patched RTL's synthesis (`runs/run32-eco-trial.rst`).
+* **Spare cells.** The layout flow adds 40 groups of spare cells after global placement (564
+  cells, 9,326 um2, 84 scan flops), on a grid over both bands and in the channels
+  (specification, section Floorplan and clocking; `flow/spare_cells.tcl`). The spare flops are
+  leaves of their clock trees and links of the scan chains, which now hold 704 to 705 flops.
+  Placed utilization is 57.3% with spares, and the freeze utilization is unchanged at 55.8%.
+  This base layout is signed off as `tcon` (`signoff/tcon.toml`).
+* **The LED blank on PIX_RESET, made in metal.** Each rise of CONTROL.PIX_RESET now sends the
+  blank LED transfer that the video time-out and MBIST start send, so a head-up display no longer
+  lights a stale field over a dark panel (interface specification, section PIX_RESET during
+  video). The RTL and testbench changes stand as patches in `eco/`, which make applies to a copy.
+  `flow/eco_pix_reset.tcl` makes the fix on the base's routed database with four spare cells of
+  one group: no cell added, removed, moved or resized, 9 nets rerouted by the script and 5 more
+  moved by the router, 1,083 um of wire added. The masks of Metal2 to Metal5 and Via1 to Via4
+  change, and Metal1, the front end and the power grid on TopMetal1 and TopMetal2 stay. The ECO
+  has its own sign-off configuration (`signoff/tcon_eco.toml`) with the same limits, a frozen
+  table on the base and targets of zero cells added, removed, resized and moved.
+* **The part.** The hand-off views (`make views`) are those of the ECO chip, whose GDS is the
+  release 1.2 part (integration notes, section Hand-off views). The base layout lacks the fix.
 
-Still to do for 1.2: the spares on by default, the base layout's sign-off, the ECO's own sign-off
-configuration with its frozen table and targets, the gate-level runs of the ECO netlist (the new
-test, MBIST and scan shift), mutants and coverage on the patched RTL, `pixblank` in the sign-off's
-bench list, and the hand-off views of the ECO chip.
-
-Release 1.1 changes four things from release 1.0:
+Release 1.1 is commit d23834d (runs 29 and 30, SIGNOFF PASS) and release 1.0 commit 56a3e00
+(runs 19 and 20, SIGNOFF PASS). Release 1.1 changed four things from release 1.0:
 
 * **SPI input timing.** A mode 0 host changes `spi_mosi` and `spi_cs_n` at the falling SCLK
   edge, so the 45 ns input budget now counts from that edge in the functional, MBIST and TAP
@@ -72,45 +73,47 @@ Release 1.1 changes four things from release 1.0:
   other against `pnl_clk` at slow (2.187 ns in release 1.0's arrangement, run 21) and keep
   +0.943 ns of hold at fast (`runs/run21-panel-path.rst`, `runs/run26-tdo-load.rst`).
 
-The figures below come from the whole sign-off of run 29 and its own checks, unless a row names
-another source. Its routed layout is byte for byte that of runs 26 and 27, and run 27 gave the
-same figures but the testbench time. The run records (`runs/run27-release.rst`) and this README
-were committed after d23834d and change nothing that is built.
+The figures below come from the whole sign-off of run 33 (base) and runs 34 and 35 (ECO) in the
+main build, and from the own checks on those layouts, unless a row names another source.
 
 The solver has N = 2 MAC lanes, chosen in release 1.0 by the size rule (36,636 logic cells against
 39,412 for N = 4). The routing layer requirement (signal routing on Metal1 to Metal5) is checked
 by `scripts/check_route_layers.py`, one of the own checks, since the sign-off's limits carry no
-such rule.
+such rule. Where the base and the ECO differ, the table gives the ECO first.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, five modes, slow corner, 5% OCV | slack >= 0 at 8.333 ns | +1.092 ns (`led_blank` to `led_data[3]`) | sign-off slack check |
-| Hold, five modes, slow and fast | slack >= 0 | +0.087 ns (fast corner, every mode) | sign-off slack check |
+| Setup, five modes, slow corner, 5% OCV | slack >= 0 at 8.333 ns | ECO +0.264 ns, base +0.265 ns (`rst_n` into the `vid_clk` reset synchronizer's scan bypass, an 8.333 ns bound) | sign-off slack check |
+| Hold, five modes, slow and fast | slack >= 0 | +0.136 ns (fast corner) | sign-off slack check |
 | Slew, capacitance, fanout | Liberty, SDC, fanout 8 | 46 of 46; the TDO pad sees 9.85 pF against its tables' 10 pF | sign-off electrical check |
-| Clock-pin slew at typical | 150 ps | 54 ps | sign-off clocks check |
+| Clock-pin slew at typical | 150 ps | 64 ps | sign-off clocks check |
 | Port budgets, every mode | as the limits | pass, 50 of 50 | sign-off sdc check |
 | Clock-domain crossings | every crossing listed with its scheme | 26 of 26 | sign-off crossings check |
-| Core utilization at RTL freeze | 56% | 55.8% for the 1.1 freeze netlist (0.660 mm2 of cells, 1.046 mm2 of macros); 57.8% routed | flow/freeze_area.tcl, sign-off placement check |
+| Core utilization at RTL freeze | 56% | 55.8% for the 1.1 freeze netlist (0.660 mm2 of cells, 1.046 mm2 of macros), unchanged by the spares; 57.3% placed and 58.2% routed with spares | flow/freeze_area.tcl, sign-off placement check |
 | Outline (goal die_area_um2) | <= 6,091,024 um2, never grows | 6,091,024 um2: die 2468 um, core 1747.2 x 1750.14 um | sign-off goals check |
 | Solver rate (goal solve_rate) | <= 0.0625 | 0.039 (13,352 cycles a solve, N = 2) | sign-off goals check, testbench workload |
-| Planned size (cells) | 36,636 logic cells planned, 64,000 at most | 38,945 cells at synthesis (36,515 logic cells) | sign-off size check |
-| Static IR drop at 1.25 times power | 2% | 0.504% on VDD at 1.25 times the MBIST power (0.403% at 74.93 mW) | sign-off ir check and the IR script |
-| Routing layers | signal routing on Metal1 to Metal5 | all 45,839 routed signal nets on Metal1 to Metal5 | route-layer own check |
-| Scan chains | 8, lengths within 2% | 693 to 695 (0.29%), 5,553 flops, 17 lockup latches; every chain shifts through, and TDO stays at high impedance | floorplan check and scan shift simulation |
-| Hold buffers | < 8% of standard-cell area | 0.72% | hold-buffer check |
-| SRAM clock lead (plan) | about 0.5 ns | 0.526 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
+| Planned size (cells) | 36,636 logic cells planned, 64,000 at most | ECO 38,901 cells at synthesis of the patched RTL (36,477 logic cells), base 38,945 (36,515) | sign-off size check |
+| ECO cells (goals) | 0 added, removed, resized or moved | 0, 0, 0, 0; 14 nets rerouted | sign-off frozen and goals checks of `tcon_eco` |
+| ECO masks | Metal2 to Metal5 and Via1 to Via4 only | those 12 layer/datatype pairs of 58 differ from the base, all others equal | ECO mask own check |
+| Static IR drop at 1.25 times power | 2% | 0.378% on VDD and 0.285% on VSS at the MBIST power (sign-off); the IR script's figure at 1.25 times comes from the workload runs of `make signoff` | sign-off ir check and the IR script |
+| Routing layers | signal routing on Metal1 to Metal5 | all 46,215 routed nets of the ECO (46,212 of the base) on Metal1 to Metal5 | route-layer own check |
+| Scan chains | 8, lengths within 2% | 704 to 705 (0.14%), 5,637 flops with 84 spare flops, 17 lockup latches; every chain shifts through, and TDO stays at high impedance | floorplan check and scan shift simulation |
+| Hold buffers | < 8% of standard-cell area | 0.75% | hold-buffer check |
+| SRAM clock lead (plan) | about 0.5 ns | 0.590 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
 | MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported; TDO judged in every TAP state | MBIST simulation |
 | TDO in every TAP state | high impedance outside Shift-IR and Shift-DR | as specified in the RTL testbench and the gate-level TAP, reset and scan runs | testbench +test=jtag, own simulations |
+| LEDs on a rise of PIX_RESET (ECO) | blank latched within one LED frame, once, lit again after the restart | as specified on the patched RTL, the synthesized and the routed ECO netlists | testbench +test=jtag +then=pixblank, sign-off bench and gate-level runs of `tcon_eco` |
 | Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,577 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 30.4 s; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20 | sign-off bench, coverage and mutants checks |
-| Equivalence | proved | netlist and RTL proved equal; the placed netlist with scan is proved through the synthesized netlist | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
-| DRC, LVS | no marker | 0 markers with the kit's extra rules and density; LVS 28 of 28 | sign-off drc and lvs checks |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 on each; 63 to 80 s for the 12 runs on a loaded machine; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20, on the base RTL and on the patched RTL | sign-off bench, coverage and mutants checks |
+| Equivalence | proved | each netlist proved equal to its synthesis and RTL (the ECO's to the patched RTL's); the placed netlist with scan is proved through the synthesized netlist | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
+| DRC, LVS | no marker | 0 markers with the kit's extra rules and density on both layouts; LVS 28 of 28 | sign-off drc and lvs checks |
 
-Power at the typical corner is 74.93 mW in the MBIST window (March C- on all 11 macros,
-37.1 mW of it in the macros) against 45.02 mW for the functional workload in its window of
-active video. MBIST is therefore the heavier workload, and the sign-off's power and IR checks
-are run on it, while a second run takes the functional workload for the comparison.
+Power at the typical corner is 75.80 mW in the MBIST window for the ECO and 75.55 mW for the base
+(March C- on all 11 macros, 37.1 mW of it in the macros) against 45.02 mW (release 1.1, run 29) for the functional
+workload in its window of active video. MBIST is therefore the heavier workload, and the
+sign-off's power and IR checks are run on it, while a second run takes the functional workload
+for the comparison.
 
 The last violations of a layout are repaired by a scripted ECO stage on the routed database
 (see `tools/README.rst`), which keeps 15% of each slew and capacitance limit in hand and runs two
@@ -130,8 +133,31 @@ Limits of what was run, and known weaknesses:
   the field valid bits. The random start of that run relies on the simulator's random reset, and
   the testbench gives each asynchronous reset an edge, because the simulator applies one only on
   an edge.
-* The mutants that survive are those of release 1.0 (4, 5, 22, 109 and 112), answered in
-  `runs/run16-mutants.rst` and argued equivalent from the RTL, not proved.
+* The mutants that survive are those of release 1.0 (4, 5, 22, 109 and 112), on the base RTL and
+  on the patched RTL alike, answered in `runs/run16-mutants.rst` and argued equivalent from the
+  RTL, not proved. The sign-off drew no mutant in the ECO's changed lines. Eight drawn by hand in
+  a scratch copy (stuck, inverted and swapped operators on the delayed PIX_RESET and its rise
+  term) were run once: seven were caught, and the eighth, the delayed copy resetting to 1, passes
+  every run and is argued equivalent, because the start-up blank comes in the same cycle.
+* Some checks of the pixel-reset test were never seen to fail, because no fault tried reaches
+  them: the LED transfer after a field's VSYNC, the bit gaps inside a cut transfer, a latch after
+  fewer than 512 bits, and the test's own guards on its timing. Every other new check failed on
+  the release 1.1 RTL or on a fault planted in a scratch copy of the patched RTL.
+* The unit bench `tb/unit/video_tb.sv` is not run by any target and does not run as committed:
+  its file list lacks a kit cell model, and with that added it reports errors on the release 1.1
+  RTL too. The ECO patch only ties its new `pix_reset` input low.
+* The testbench's 12 runs take 63 to 80 s on a loaded machine, against the plan's 40 s, which
+  makes the sign-off's gate-level and mutant runs slower. The ECO's test adds about 4 s.
+* The spare groups lengthened the worst setup path, the 8.333 ns bound on `rst_n` into the
+  `vid_clk` reset synchronizer's bypass, from over 1 ns of slack to +0.265 ns. It meets its bound
+  and was not changed.
+* The sign-off's frozen check holds the top metals and their vias on the ECO, not Metal1, because
+  it counts Via1 cuts with Metal1 and the fix lands new cuts on the spare cells' pins. The own
+  mask check holds the Metal1 mask.
+* Measured with spares, the freeze-area script asks for a core 1749.6 um wide against the fixed
+  1747.2 um. The freeze rule counts the freeze netlist only, which has no spares, and the placed
+  utilization stays under the 60% limit. The heads of chains 0 and 1 are spare `vid_clk` flops,
+  so an ECO that uses them changes a chain's head.
 * The sign-off's rtl check rests 518 of 18,947 compare points on 20,000 random cycles, not on a
   proof; the equivalence proofs of the netlists are complete.
 * CI's direct proof of the placed netlist against the RTL left 13 bits of the solver's target
@@ -162,27 +188,31 @@ The test command is
 
     make ci
 
-which runs, in four lanes side by side, the sign-off command's lock, design and bench checks,
-its coverage check and its mutant checks as three runs, and a lane with the chip testbench on
-the RTL, synthesis, the layout flow through placement, the placed-design gate, the floorplan
-check, the equivalence of the placed netlist with the RTL and the early constraint checks in
-every mode. It uses every core of the machine unless `THREADS` is given, and gives the mutants
-at least four. From a fresh clone with an empty HOME and a build folder of its own, on a 15-core
-machine with `THREADS=4`, every step passed in 1,174 s, 19.6 minutes, at commit 439f31f while two sign-off runs
-shared the machine (`runs/run27-release.rst`), and in 990 s with `THREADS=8` at commit b7a845b;
-the same CI had taken 2,152 s with 7 threads before the lanes.
-`make test` runs the testbench alone (12 runs, about 35 s, after a build of about a minute).
-`make gds` builds the chip from a clean checkout to the GDS in about 25 minutes on 8 cores, most
-of it in the metal fill, and `make views` writes the hand-off views (GDS, LEF, Liberty at slow
-and fast, netlist, SPEF at the three sign-off corners and an SDC for each mode; see the
-integration notes, section Hand-off views). `make signoff` rebuilds everything, runs the whole
-sign-off, the functional workload's power run, the project's own checks and the bad-input
-cases, in about 100 minutes on 8 cores. `make own-checks` and `make own-cases` run the
-last two alone on a built chip; each own check must fail its bad input.
+which runs, in five lanes side by side, the sign-off command's lock, design and bench checks,
+its coverage check and its mutant checks as three runs, the design and bench checks of the ECO's
+configuration on the patched sources, and a lane with the chip testbench on the RTL, synthesis,
+the layout flow through placement, the placed-design gate, the floorplan check, the equivalence
+of the placed netlist with the RTL and the early constraint checks in every mode. It uses every
+core of the machine unless `THREADS` is given, and gives the mutants at least four.
+From a fresh clone with an empty HOME and a build folder of its own, on a 15-core machine with
+`THREADS=8`, the four lanes of release 1.1 passed in 990 s at commit b7a845b. With the ECO lane, every one of the 13 steps passed in 3,715 s
+with `THREADS=6` at commit bf03efe, while four sign-off runs shared the machine. The ECO lane's
+testbench build on one core took all of that time, so CI is over its 20-minute aim on a shared
+machine. It was not timed alone.
+`make test` runs the testbench alone (12 runs, 35 to 80 s depending on the machine's load, after
+a build of about a minute).
 
-`make eco-bench` runs the testbench on the sources patched for release 1.2's fix (`eco/`), and
-`make -f flow/flow.mk eco-pix-reset` makes that fix in metal on a routed layout with spare cells
-(`TCON_SPARES=1`).
+`make gds` builds the base layout from a clean checkout to the GDS in about 25 minutes on 8
+cores, most of it in the metal fill. `make eco-layout` then makes the ECO on it and finishes its
+GDS, and `make views` writes the hand-off views of the ECO chip (GDS, LEF, Liberty at slow and
+fast, netlist, SPEF at the three sign-off corners and an SDC for each mode; see the integration
+notes, section Hand-off views). `make eco-bench` runs the testbench on the sources patched for
+release 1.2's fix (`eco/`), and `make eco-synth` synthesizes them. `make signoff` rebuilds
+everything and runs, for the base (`tcon`) and the ECO (`tcon_eco`) side by side, the whole
+sign-off, the functional workload's power run and the project's own checks, and then the
+bad-input cases of both layouts. `make own-checks` and `make own-cases` run the last two alone
+on a built chip (`LAYOUT_VARIANT=eco_pix_reset` for the ECO); each own check must fail its bad
+input.
 
 `build/` is the build folder. Make it a link to a folder of your own (for example under
 `/var/cache`) before the first build, or give another folder as `BUILD` (`make signoff
