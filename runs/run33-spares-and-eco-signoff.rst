@@ -91,6 +91,9 @@ coverage,mutants``) passed on the patched sources: 98.8% of lines (1,586 of 1,60
 branches, 27 of 30 mutants and 18 of 20 control mutants caught, with the five survivors of
 release 1.0 and none drawn in the changed lines.
 
-Not run in the main build: the ECO's coverage, mutants and gate-level simulations, its
-goals and lock checks, the own checks and the bad-input cases of either layout, and the workload
-power runs. The clean-checkout run that follows runs all of them.
+The own checks and the bad-input cases of both layouts ran in a build folder that links these
+layouts. Every own check passed but the IR script, which had no sign-off report to read (base 9
+of 10, ECO 10 of 11, the ECO's mask check among them), and the cases failed as they must (16 of
+16 for the base, 19 of 19 for the ECO). Not run in the main build: the ECO's gate-level
+simulations and lock check, and the workload power runs. The clean-checkout run that follows
+runs all of them.
