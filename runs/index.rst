@@ -315,6 +315,33 @@ beside this table.
      - 0
      - as run 34
      - 733,239
+   * - 36
+     - make signoff from a clean checkout (commit bf03efe): the ECO lane was stopped by the
+       out-of-memory handler and started again; neither lane had ended at landing, every check
+       that had ended passed
+     - +0.264 (ECO, sign-off)
+     - 0
+     - not read
+     - 0
+     - not read
+     - as run 33
+   * - 37
+     - release run of the base in the main build: stopped by hand after the out-of-memory stop,
+       7 checks passed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - as run 33
+   * - 38
+     - release run of the ECO in the main build: stopped for time, 9 checks passed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - as run 33
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -327,7 +354,8 @@ the final netlist", "Runs 19 and 20: clean checkout, sign-off and release", and 
 fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean checkouts",
 "Run 26: TDO board load within its tables", "Runs 27 to 30: release 1.1 signed off",
 "Run 31: spare cells, a placed trial", "Run 32: pixel-reset blank in metal, a trial on run 31" and
-"Runs 33 to 35: the spare-cell base and the ECO, signed off".
+"Runs 33 to 35: the spare-cell base and the ECO, signed off" and "Runs 36 to 38: release 1.2 from a
+clean checkout, and the release runs".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its ``tcon`` rows were last written by run 33 on release 1.2's base layout, and its

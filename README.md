@@ -17,14 +17,17 @@ between them, and the SPI receive fence (grey) in the north channel.
 
 ## Status
 
-**Release 1.2 is not yet signed off.** In the main build, the whole sign-off of the base layout
-with spare cells (`tcon`, run 33) ended in **SIGNOFF PASS**, and the ECO layout (`tcon_eco`)
-passed every group of the sign-off in runs 34 and 35 but its function group, whose bench passed
-there and whose coverage and mutants passed on the patched RTL in a separate build
-(`runs/run33-spares-and-eco-signoff.rst`). `make signoff` from a fresh clone of commit bf03efe,
-with a build folder of its own (run 36), and the release runs are in progress. In run 36 the
-kernel's out-of-memory handler stopped the ECO's whole sign-off while four sign-off runs shared
-the machine, and that lane was started again in the same clone and build.
+**Release 1.2 is not signed off.** In the main build, the whole sign-off of the base layout with
+spare cells (`tcon`, run 33) ended in **SIGNOFF PASS**, and the ECO layout (`tcon_eco`) passed
+every group of the sign-off but the gate-level runs in runs 34 and 35, whose bench, frozen and
+goals checks passed there, with coverage and mutants passing on the patched RTL in a separate
+build (`runs/run33-spares-and-eco-signoff.rst`). `make signoff` from a fresh clone of commit
+bf03efe (run 36) had not ended when this state landed: the kernel's out-of-memory handler stopped
+its ECO sign-off while five sign-off runs shared the machine, the lane was started again in the
+same clone and build, and every check that had ended in either lane had passed. Neither release
+run (`signoff run --release`) ran to its end (`runs/run36-release.rst`). The open items are
+therefore a clean-checkout `make signoff` with SIGNOFF PASS at both configurations, the ECO's
+gate-level runs, its own checks from that run, and the two release runs.
 
 Release 1.2 changes three things from release 1.1. The RTL, the constraints and the floorplan are
 release 1.1's.
