@@ -105,7 +105,7 @@ such rule. Where the base and the ECO differ, the table gives the ECO first.
 | SRAM clock lead (plan) | about 0.5 ns | 0.590 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
 | MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported; TDO judged in every TAP state | MBIST simulation |
 | TDO in every TAP state | high impedance outside Shift-IR and Shift-DR | as specified in the RTL testbench and the gate-level TAP, reset and scan runs | testbench +test=jtag, own simulations |
-| LEDs on a rise of PIX_RESET (ECO) | blank latched within one LED frame, once, lit again after the restart | as specified on the patched RTL, the synthesized and the routed ECO netlists | testbench +test=jtag +then=pixblank, sign-off bench and gate-level runs of `tcon_eco` |
+| LEDs on a rise of PIX_RESET (ECO) | blank latched within one LED frame, once, lit again after the restart | as specified on the patched RTL; the sign-off's gate-level runs of the ECO netlists had not ended in run 36, so they are open | testbench +test=jtag +then=pixblank, sign-off bench check of `tcon_eco` |
 | Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,577 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
 | Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 on each; 63 to 80 s for the 12 runs on a loaded machine; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20, on the base RTL and on the patched RTL | sign-off bench, coverage and mutants checks |
