@@ -316,12 +316,12 @@ beside this table.
      - as run 34
      - 733,239
    * - 36
-     - make signoff from a clean checkout (commit bf03efe): the ECO lane was stopped by the
-       out-of-memory handler and started again; neither lane had ended at landing, every check
-       that had ended passed
-     - +0.264 (ECO, sign-off)
+     - make signoff from a clean checkout (commit bf03efe): base SIGNOFF PASS; the ECO lane was
+       stopped by the out-of-memory handler and started again, and had not ended at landing,
+       every ECO check that had ended passed
+     - +0.265 (base, sign-off)
      - 0
-     - not read
+     - +0.136 (base, sign-off, fast)
      - 0
      - not read
      - as run 33

@@ -28,9 +28,12 @@ because it could not end in the time left::
     PASS  crossings    26 of 26 items passed, 1908 s
     PASS  frozen       9 of 9 items passed, 1928 s
 
-Run 36 had not ended when this record was written, 2 hours 13 minutes into the base's sign-off
-and 1 hour 44 minutes into the ECO's second start. Every check that had ended had passed. The
-ECO lane had printed::
+The base's whole sign-off in run 36 ended at 15:20, after 151 minutes, in **SIGNOFF PASS**: 29
+checks passed, and lock, frozen, rebuilt, levels and faults were not applicable. The record check
+held all 20 recorded figures to run 33's (setup +0.265 ns, hold +0.136 ns, 75.55 mW). The base's
+workload power run, own checks and bad-input cases were still to run when this record was
+written, and so was the rest of the ECO lane, 2 hours into its second start. Every ECO check that
+had ended had passed. The ECO lane had printed::
 
     PASS  design       14 of 14 items passed, 3 s
     PASS  frozen       9 of 9 items passed, 446 s
@@ -41,11 +44,8 @@ ECO lane had printed::
 
 with size, structure, placement, antenna, crossings, grid, routing, parasitics and electrical
 passed as well. Its DRC deck with the kit's extra rules, bench, coverage, mutants and gate-level
-runs were still running. The base lane buffers its output until it ends, so its verdicts were not
-read. Its DRC deck with the extra rules, gate-level runs and mutants were still running. The
-workload power runs, the own checks and the bad-input cases of run 36 had not started. The
-session had to land before either lane could end, so run 36 gives no verdict, and release 1.2 is
-not signed off from a clean checkout.
+runs were still running. The session had to land before the ECO lane could end, so run 36 gives
+no verdict for ``tcon_eco``, and release 1.2 is not signed off from a clean checkout.
 
 Five sign-off runs beside each other were too many for 48 GB: each holds about 10 GB, and the
 DRC deck's extra rules run for over an hour on one core each. The next attempt should run

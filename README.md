@@ -21,10 +21,12 @@ between them, and the SPI receive fence (grey) in the north channel.
 spare cells (`tcon`, run 33) ended in **SIGNOFF PASS**, and the ECO layout (`tcon_eco`) passed
 every group of the sign-off but the gate-level runs in runs 34 and 35, whose bench, frozen and
 goals checks passed there, with coverage and mutants passing on the patched RTL in a separate
-build (`runs/run33-spares-and-eco-signoff.rst`). `make signoff` from a fresh clone of commit
-bf03efe (run 36) had not ended when this state landed: the kernel's out-of-memory handler stopped
-its ECO sign-off while five sign-off runs shared the machine, the lane was started again in the
-same clone and build, and every check that had ended in either lane had passed. Neither release
+build (`runs/run33-spares-and-eco-signoff.rst`). In `make signoff` from a fresh clone of commit
+bf03efe (run 36), the base's whole sign-off ended in **SIGNOFF PASS** (29 checks passed, its
+record check holding run 33's figures). The kernel's out-of-memory handler stopped its ECO
+sign-off while five sign-off runs shared the machine, and that lane, started again in the same
+clone and build, had not ended when this state landed; every ECO check that had ended had
+passed. The base's own checks and cases from run 36 had not run by then. Neither release
 run (`signoff run --release`) ran to its end (`runs/run36-release.rst`). The open items are
 therefore a clean-checkout `make signoff` with SIGNOFF PASS at both configurations, the ECO's
 gate-level runs, its own checks from that run, and the two release runs.
