@@ -1,6 +1,6 @@
-===========================================================
+==========================================================
 Runs 33 to 35: the spare-cell base and the ECO, signed off
-===========================================================
+==========================================================
 
 Release 1.2's base layout is run 31's with the spare cells on by default (commit 2d03bfd). It was
 built again in the main build with 8 threads (``make gds``), and its routed DEF came out byte for

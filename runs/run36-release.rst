@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Runs 36 to 38: release 1.2 from a clean checkout, and the release runs
-=====================================================================
+======================================================================
 
 Run 36 is ``make signoff THREADS=8 SIGNOFF_JOBS=6 BUILD=/var/cache/tcon-r12-build`` from a fresh
 clone of commit ff4598e with no ``build/`` link. The clone was moved to commit bf03efe while its
