@@ -1407,7 +1407,10 @@ aborts it and clears the status. In the simulation of run 27's routed netlist (t
 a clean run read DONE at the first poll 46.7 us after START, with FAIL at 0, and a stuck cell placed
 in each macro in turn set that macro's FAIL bit and address. The same runs found ``jtag_tdo`` at
 high impedance in every TAP state outside Shift-IR and Shift-DR and driven in both (see the run
-record "Runs 27 to 30: release 1.1 signed off").
+record "Runs 27 to 30: release 1.1 signed off"). On the routed netlist of release 1.2's ECO layout
+(run 39) the same 14 runs passed, with DONE again 46.7 us after START, and all 8 scan chains
+shifted through (run record "Runs 39 to 42: release 1.2 from a clean checkout, and its two
+release runs").
 
 
 Hand-off views
@@ -1446,29 +1449,29 @@ session also writes the abstract, the netlist and the constraints. None of the v
    * - GDS with seal ring and fill
      - ``views``
      - ``tcon_chip.gds``
-     - run 27
+     - run 39
    * - LEF abstract
      - ``views``
      - ``tcon_chip.lef``
-     - run 27
+     - run 39
    * - Liberty, slow and fast
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.lib``, ``tcon_chip_fast_1p32V_m40C.lib``
-     - run 27
+     - run 39
    * - Netlist
      - ``views``
      - ``tcon_chip.v``
-     - run 27
+     - run 39
    * - SPEF, three corners
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.spef``, ``tcon_chip_typ_1p20V_25C.spef``,
        ``tcon_chip_fast_1p32V_m40C.spef``
-     - run 27
+     - run 39
    * - SDC, five modes
      - ``views``
      - ``tcon_chip_func.sdc``, ``tcon_chip_mbist.sdc``, ``tcon_chip_tap.sdc``,
        ``tcon_chip_shift.sdc``, ``tcon_chip_capture.sdc``
-     - run 27
+     - run 39
 
 Each SDC holds one mode's constraints written out flat for the routed chip, with propagated
 clocks, so it needs none of the project's constraint files. The parasitics are extracted with the
@@ -1477,8 +1480,9 @@ for slow and 12% lower for fast, which are the sign-off's maximum and minimum RC
 resistances are taken from the technology LEF. The timing views come from the functional
 constraints, and the LEF abstract blocks every layer in use over the die.
 
-The views were written by ``make signoff`` of run 27 from a clean checkout, whose routed layout is
-byte for byte that of run 26, in 13 files and under a minute. The timing of the views against
+The views of the ECO chip were written by ``make signoff`` of run 39 from a clean checkout, in 13
+files and about two minutes. Its GDS is byte for byte the ECO layout that run 39 signed off as
+``tcon_eco``, whose routed DEF and netlist are byte for byte those of the main build. The timing of the views against
 the sign-off was compared once, on run 16's layout: with its own slow SPEF and functional SDC it
 gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner, against +0.797 ns and
 +0.399 ns in the sign-off. The extraction of the views found 2.4% more capacitance on the signal

@@ -342,6 +342,41 @@ beside this table.
      - 0
      - not reached
      - as run 33
+   * - 39
+     - make signoff from a clean checkout (commit 08bfec7): base and ECO SIGNOFF PASS, own
+       checks 10 of 10 and 11 of 11, bad-input cases 16 of 16 and 19 of 19
+     - +0.265 (base), +0.264 (ECO), sign-off
+     - 0
+     - +0.136 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
+     - as run 33
+   * - 40
+     - release run of the ECO in the main build: SIGNOFF PASS
+     - +0.264 (sign-off)
+     - 0
+     - +0.136 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
+     - as run 33
+   * - 41
+     - release run of the base in the main build: stopped by the out-of-memory handler, 10
+       checks passed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - as run 33
+   * - 42
+     - release run of the base in the main build: running when this table was written, 19
+       checks passed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - as run 33
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -355,7 +390,8 @@ fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean
 "Run 26: TDO board load within its tables", "Runs 27 to 30: release 1.1 signed off",
 "Run 31: spare cells, a placed trial", "Run 32: pixel-reset blank in metal, a trial on run 31" and
 "Runs 33 to 35: the spare-cell base and the ECO, signed off" and "Runs 36 to 38: release 1.2 from a
-clean checkout, and the release runs".
+clean checkout, and the release runs" and "Runs 39 to 42: release 1.2 from a clean checkout, and
+its two release runs".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its ``tcon`` rows were last written by run 33 on release 1.2's base layout, and its

@@ -17,19 +17,17 @@ between them, and the SPI receive fence (grey) in the north channel.
 
 ## Status
 
-**Release 1.2 is not signed off.** In the main build, the whole sign-off of the base layout with
-spare cells (`tcon`, run 33) ended in **SIGNOFF PASS**, and the ECO layout (`tcon_eco`) passed
-every group of the sign-off but the gate-level runs in runs 34 and 35, whose bench, frozen and
-goals checks passed there, with coverage and mutants passing on the patched RTL in a separate
-build (`runs/run33-spares-and-eco-signoff.rst`). In `make signoff` from a fresh clone of commit
-bf03efe (run 36), the base's whole sign-off ended in **SIGNOFF PASS** (29 checks passed, its
-record check holding run 33's figures). The kernel's out-of-memory handler stopped its ECO
-sign-off while five sign-off runs shared the machine, and that lane, started again in the same
-clone and build, had not ended when this state landed; every ECO check that had ended had
-passed. The base's own checks and cases from run 36 had not run by then. Neither release
-run (`signoff run --release`) ran to its end (`runs/run36-release.rst`). The open items are
-therefore a clean-checkout `make signoff` with SIGNOFF PASS at both configurations, the ECO's
-gate-level runs, its own checks from that run, and the two release runs.
+**Release 1.2 is commit 08bfec7. It is not signed off until the base's release run ends in
+SIGNOFF PASS; that run was still running when this state landed.** `make signoff` from a fresh
+clone of it, with an empty build folder of its own (run 39), built the base and the ECO and ended
+in **SIGNOFF PASS** for both configurations: the base as `tcon` (29 checks passed) and the ECO as
+`tcon_eco` (30 passed, with its frozen table and its goals of zero cells added, removed, resized
+and moved). The project's own checks passed on both layouts (10 of 10 and 11 of 11), and every
+bad-input case failed as it must (16 of 16 and 19 of 19). `signoff run --release` ended in
+**SIGNOFF PASS** for the ECO (run 40, 31 checks passed); the base's release run was stopped by the out-of-memory handler
+once (run 41) and was running again (run 42)
+(`runs/run39-release.rst`). The routed DEF and netlists of run 39 are byte for byte those of the
+main build, in which the release runs ran.
 
 Release 1.2 changes three things from release 1.1. The RTL, the constraints and the floorplan are
 release 1.1's.
@@ -79,7 +77,8 @@ Release 1.1 is commit d23834d (runs 29 and 30, SIGNOFF PASS) and release 1.0 com
   +0.943 ns of hold at fast (`runs/run21-panel-path.rst`, `runs/run26-tdo-load.rst`).
 
 The figures below come from the whole sign-off of run 33 (base) and runs 34 and 35 (ECO) in the
-main build, and from the own checks on those layouts, unless a row names another source.
+main build, which run 39 from a clean checkout gave again (its record checks held every recorded
+figure to them), and from the own checks of run 39, unless a row names another source.
 
 The solver has N = 2 MAC lanes, chosen in release 1.0 by the size rule (36,636 logic cells against
 39,412 for N = 4). The routing layer requirement (signal routing on Metal1 to Metal5) is checked
@@ -100,17 +99,17 @@ such rule. Where the base and the ECO differ, the table gives the ECO first.
 | Planned size (cells) | 36,636 logic cells planned, 64,000 at most | ECO 38,901 cells at synthesis of the patched RTL (36,477 logic cells), base 38,945 (36,515) | sign-off size check |
 | ECO cells (goals) | 0 added, removed, resized or moved | 0, 0, 0, 0; 14 nets rerouted | sign-off frozen and goals checks of `tcon_eco` |
 | ECO masks | Metal2 to Metal5 and Via1 to Via4 only | those 12 layer/datatype pairs of 58 differ from the base, all others equal | ECO mask own check |
-| Static IR drop at 1.25 times power | 2% | 0.378% on VDD and 0.285% on VSS at the MBIST power (sign-off); the IR script's figure at 1.25 times comes from the workload runs of `make signoff` | sign-off ir check and the IR script |
+| Static IR drop at 1.25 times power | 2% | 0.378% on VDD and 0.285% on VSS at the MBIST power (sign-off); 0.473% on VDD at 1.25 times it on both layouts (94.75 mW ECO, 94.44 mW base; run 39) | sign-off ir check and the IR script |
 | Routing layers | signal routing on Metal1 to Metal5 | all 46,215 routed nets of the ECO (46,212 of the base) on Metal1 to Metal5 | route-layer own check |
 | Scan chains | 8, lengths within 2% | 704 to 705 (0.14%), 5,637 flops with 84 spare flops, 17 lockup latches; every chain shifts through, and TDO stays at high impedance | floorplan check and scan shift simulation |
 | Hold buffers | < 8% of standard-cell area | 0.75% | hold-buffer check |
 | SRAM clock lead (plan) | about 0.5 ns | 0.590 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
 | MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported; TDO judged in every TAP state | MBIST simulation |
 | TDO in every TAP state | high impedance outside Shift-IR and Shift-DR | as specified in the RTL testbench and the gate-level TAP, reset and scan runs | testbench +test=jtag, own simulations |
-| LEDs on a rise of PIX_RESET (ECO) | blank latched within one LED frame, once, lit again after the restart | as specified on the patched RTL; the sign-off's gate-level runs of the ECO netlists had not ended in run 36, so they are open | testbench +test=jtag +then=pixblank, sign-off bench check of `tcon_eco` |
+| LEDs on a rise of PIX_RESET (ECO) | blank latched within one LED frame, once, lit again after the restart | as specified on the patched RTL and on the ECO's synthesized and routed netlists, each from four initial states (runs 39 and 40) | testbench +test=jtag +then=pixblank, sign-off bench and gatesim checks of `tcon_eco` |
 | Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,577 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 on each; 63 to 80 s for the 12 runs on a loaded machine; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20, on the base RTL and on the patched RTL | sign-off bench, coverage and mutants checks |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 on each; 58 to 80 s for the 12 runs on a loaded machine; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20, on the base RTL and on the patched RTL | sign-off bench, coverage and mutants checks |
 | Equivalence | proved | each netlist proved equal to its synthesis and RTL (the ECO's to the patched RTL's); the placed netlist with scan is proved through the synthesized netlist | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
 | DRC, LVS | no marker | 0 markers with the kit's extra rules and density on both layouts; LVS 28 of 28 | sign-off drc and lvs checks |
 
@@ -151,8 +150,9 @@ Limits of what was run, and known weaknesses:
 * The unit bench `tb/unit/video_tb.sv` is not run by any target and does not run as committed:
   its file list lacks a kit cell model, and with that added it reports errors on the release 1.1
   RTL too. The ECO patch only ties its new `pix_reset` input low.
-* The testbench's 12 runs take 63 to 80 s on a loaded machine, against the plan's 40 s, which
-  makes the sign-off's gate-level and mutant runs slower. The ECO's test adds about 4 s.
+* The testbench's 12 runs take 58 to 80 s on a loaded machine (58 s base and 64 s ECO in run
+  39), against the plan's 40 s, which makes the sign-off's gate-level and mutant runs slower. The
+  ECO's test adds about 4 s.
 * The spare groups lengthened the worst setup path, the 8.333 ns bound on `rst_n` into the
   `vid_clk` reset synchronizer's bypass, from over 1 ns of slack to +0.265 ns. It meets its bound
   and was not changed.
