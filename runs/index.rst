@@ -369,13 +369,12 @@ beside this table.
      - not reached
      - as run 33
    * - 42
-     - release run of the base in the main build: running when this table was written, 19
-       checks passed
-     - not reached
-     - not reached
-     - not reached
+     - release run of the base in the main build: SIGNOFF PASS
+     - +0.265 (sign-off)
      - 0
-     - not reached
+     - +0.136 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
      - as run 33
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",

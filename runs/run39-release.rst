@@ -73,12 +73,17 @@ started, memory ran out at 17:59, and the kernel stopped run 41 after its lock, 
 structure, antenna, placement, equivalence, routing, LVS and grid checks had passed.
 
 Run 42 is the base's release run again, ``signoff run signoff/tcon.toml --release -j 6``, started
-at 19:48 when run 40 had ended. It had passed 19 checks, with none failed, when this record
-was written.
+at 19:48 when run 40 had ended, and ended at 21:48 (120 minutes)::
+
+    PASS  gatesim      24 of 24 items passed, 6413 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tcon: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Verdict
 =======
 
-Both configurations are signed off by ``make signoff`` from a clean checkout of commit 08bfec7,
-with every own check and bad-input case passing, and the ECO's release run passed. The base's
-release run had not ended when this record was written.
+Release 1.2 is signed off at commit 08bfec7: ``make signoff`` from a clean checkout ended in
+SIGNOFF PASS for the base (``tcon``) and the ECO (``tcon_eco``), with every own check and
+bad-input case passing, and ``signoff run --release`` ended in SIGNOFF PASS for both (runs 40 and
+42). Every figure of these runs equals, within the record check's 2%, those of runs 33 to 35.

@@ -17,17 +17,17 @@ between them, and the SPI receive fence (grey) in the north channel.
 
 ## Status
 
-**Release 1.2 is commit 08bfec7. It is not signed off until the base's release run ends in
-SIGNOFF PASS; that run was still running when this state landed.** `make signoff` from a fresh
+**Release 1.2 is commit 08bfec7, and it is signed off.** `make signoff` from a fresh
 clone of it, with an empty build folder of its own (run 39), built the base and the ECO and ended
 in **SIGNOFF PASS** for both configurations: the base as `tcon` (29 checks passed) and the ECO as
 `tcon_eco` (30 passed, with its frozen table and its goals of zero cells added, removed, resized
 and moved). The project's own checks passed on both layouts (10 of 10 and 11 of 11), and every
 bad-input case failed as it must (16 of 16 and 19 of 19). `signoff run --release` ended in
-**SIGNOFF PASS** for the ECO (run 40, 31 checks passed); the base's release run was stopped by the out-of-memory handler
-once (run 41) and was running again (run 42)
+**SIGNOFF PASS** for the ECO (run 40, 31 checks passed) and for the base (run 42, 30 passed), after the out-of-memory
+handler had stopped the base's first release run (run 41)
 (`runs/run39-release.rst`). The routed DEF and netlists of run 39 are byte for byte those of the
-main build, in which the release runs ran.
+main build, in which the release runs ran. Commits after 08bfec7 change only this README, the run
+records and the integration notes.
 
 Release 1.2 changes three things from release 1.1. The RTL, the constraints and the floorplan are
 release 1.1's.
@@ -174,6 +174,10 @@ Limits of what was run, and known weaknesses:
   own testbench builds, which each compile one large file on one core.
 * The ECO stage's third round stopped the router's repair with an internal error on both layouts
   of the SPI fence, after the second round had been taken back, so the stage runs two rounds.
+* Each sign-off process holds 9 to 11 GB, so `make signoff`, which runs two side by side, needs
+  about 25 GB with its DRC and testbench builds. With more sign-off runs beside it on a 48 GB
+  machine, the out-of-memory handler stopped a run twice (runs 36 and 41); the runs that
+  followed were started again and passed.
 * The release run leaves out the kit's extra DRC rules, as the sign-off does for a release of over
   10,000 cells; the whole run of `make signoff` ran them, with no marker.
 * The clock-tree slew script of the plan applies only where the constraints limit clock-path
