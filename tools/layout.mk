@@ -14,3 +14,7 @@ check-hold-buffers:
 
 check-clock-macros:
 	$(OPENROAD_EXE) -no_init -threads $(LAYOUT_CHECK_THREADS) -exit scripts/check_clock_macros.tcl
+
+
+# Layout tool on a script of OpenROAD commands, with no start-up file
+LAYOUT_TCL = $(OPENROAD_EXE) -no_init -threads $(LAYOUT_CHECK_THREADS) -exit
