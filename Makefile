@@ -7,7 +7,7 @@ THREADS ?= 8
 export BUILD THREADS
 
 .PHONY: all test bench eco-sources eco-bench eco-synth eco-layout early place cts route final gds views signoff \
-  signoff-tcon signoff-eco own-checks own-cases ci clean
+  signoff-tcon signoff-eco own-checks own-cases grade-timing ci clean
 
 all: gds
 
@@ -89,6 +89,11 @@ own-checks:
 # Each own check on a bad input, which it must fail
 own-cases:
 	scripts/check_cases.sh
+
+# Timing of the 150 MHz grade on release 1.2's routed ECO layout, analysis only
+# It reads the parasitics that the ECO's whole sign-off extracted, so run it after make signoff.
+grade-timing:
+	$(MAKE) -f flow/grade_timing.mk grade-timing LAYOUT_CHECK_THREADS=$(THREADS)
 
 clean:
 	rm -rf $(BUILD)/*
