@@ -152,6 +152,43 @@ prepare $name \
     '^RESET_X FAIL$' \
     -- scripts/sim_reset_x.sh --views routed --routed $results/6_final.v --edit "$input" --out "$cases/$name/sim"
 
+# MBIST at a 6.667 ns clk: the controller's stop flag tied low, so that a stopped run goes on to its end
+name=mbist-tap-stop
+input=tests/cases/mbist_stop_pending_lost.sed
+prepare $name \
+  && run_case $name "$input" \
+    'clk period 6\.667 ns' \
+    'summary: clean PASS' \
+    'mbist: ERROR the stop did not end the run early' \
+    'stop by request FAIL; stop by trst FAIL' \
+    '^MBIST FAIL$' \
+    -- scripts/sim_mbist.sh --netlist $results/6_final.v --edit "$input" --macros "" --period 6.667 \
+         --out "$cases/$name/sim"
+
+# MBIST at a 6.667 ns clk: the controller's DONE flop tied low, so that only the time-out ends the poll
+name=mbist-tap-done
+input=tests/cases/mbist_done_lost.sed
+prepare $name \
+  && run_case $name "$input" \
+    'clk period 6\.667 ns' \
+    'mbist: ERROR DONE not seen after 32 polls' \
+    'summary: clean FAIL' \
+    '^MBIST FAIL$' \
+    -- scripts/sim_mbist.sh --netlist $results/6_final.v --edit "$input" --macros "" --period 6.667 \
+         --out "$cases/$name/sim"
+
+# Reset at a 6.667 ns clk: the led_latch output flop tied low, so that the blank LED frame ends unlatched
+name=reset-x-latch
+input=tests/cases/reset_x_led_latch_lost.sed
+prepare $name \
+  && run_case $name "$input" \
+    'clk period 6\.667 ns' \
+    'reset_x: pnl_clk rises [1-9][0-9]*, led_clk rises 512, led_latch rises 0' \
+    'reset_x: ERROR expected a running pnl_clk and one blank LED frame of 512 bits with one latch' \
+    '^RESET_X FAIL$' \
+    -- scripts/sim_reset_x.sh --views routed --routed $results/6_final.v --edit "$input" --period 6.667 \
+         --out "$cases/$name/sim"
+
 # Floorplan: one macro turned to the other orientation
 name=floorplan-orientation
 input=$cases/$name/placed.def

@@ -32,6 +32,13 @@ need_file() {
   [ -f "$1" ] || fail "missing file $1"
 }
 
+# Take the core clock period in ns, which every script accepts as --period
+period=8.333
+check_period() {
+  [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] && awk -v period="$period" 'BEGIN { exit !(period > 0) }' \
+    || fail "--period $period is not a clock period in ns"
+}
+
 # Write the cell models from Liberty; the clock gate comes from tb/cells
 build_cell_models() {
   local folder=$1

@@ -16,9 +16,12 @@ while [ $# -gt 0 ]; do
     --edit) edit=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --macros) macros=$2; shift 2 ;;
-    *) fail "unknown option $1 (--netlist FILE, --edit SED, --out DIR, --macros 'INDEX ...')" ;;
+    --period) period=$2; shift 2 ;;
+    *) fail "unknown option $1 (--netlist FILE, --edit SED, --out DIR, --macros 'INDEX ...', --period NS)" ;;
   esac
 done
+check_period
+say "clk period $period ns"
 
 # Instance of each macro index, in the order of MBIST_STATUS.FAIL
 instances=(u_degamma_ram u_stats_ram0 u_stats_ram1 u_coef_ram0 u_coef_ram1 u_iter_ram0 u_iter_ram1
@@ -60,7 +63,7 @@ show_pattern='^(mbist: (ERROR|DONE|.*START|.*stop)|sram: )'
 
 # Run the clean memories
 say "clean run, log $out/clean.log"
-if run_sim mbist_tap_tb "$out/clean.f" "$out/clean.log"; then
+if run_sim mbist_tap_tb "$out/clean.f" "$out/clean.log" "+period_ns=$period"; then
   passed=$((passed + 1))
   results+=("clean PASS ($sim_seconds s)")
 else
@@ -71,7 +74,7 @@ fi
 # Stop a clean run by STOP_REQ and by jtag_trst_n
 for stop in request trst; do
   say "clean run stopped by $stop, log $out/stop_$stop.log"
-  if run_sim mbist_tap_tb "$out/clean.f" "$out/stop_$stop.log" "+stop=$stop"; then
+  if run_sim mbist_tap_tb "$out/clean.f" "$out/stop_$stop.log" "+period_ns=$period" "+stop=$stop"; then
     passed=$((passed + 1))
     results+=("stop by $stop PASS ($sim_seconds s)")
   else
@@ -88,8 +91,9 @@ for index in $macros; do
   value=$((index % 2))
   log="$out/stuck_$index.log"
   say "macro $index ${instances[$index]}: cell 0x$address bit $bit stuck at $value, log $log"
-  if run_sim mbist_tap_tb "$out/stuck.f" "$log" "+stuck_macro=.${instances[$index]}." "+stuck_address=$address" \
-       "+stuck_bit=$bit" "+stuck_value=$value" "+expect_macro=$index" "+expect_address=$address"; then
+  if run_sim mbist_tap_tb "$out/stuck.f" "$log" "+period_ns=$period" "+stuck_macro=.${instances[$index]}." \
+       "+stuck_address=$address" "+stuck_bit=$bit" "+stuck_value=$value" "+expect_macro=$index" \
+       "+expect_address=$address"; then
     if grep -q "^sram: .*\.${instances[$index]}\..*stuck at" "$log"; then
       passed=$((passed + 1))
       results+=("macro $index PASS ($sim_seconds s)")

@@ -20,9 +20,12 @@ while [ $# -gt 0 ]; do
     --routed) routed_netlist=$2; shift 2 ;;
     --edit) edit=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) fail "unknown option $1 (--views 'rtl synth routed', --sources DIR, --synth FILE, --routed FILE, --edit SED, --out DIR)" ;;
+    --period) period=$2; shift 2 ;;
+    *) fail "unknown option $1 (--views 'rtl synth routed', --sources DIR, --synth FILE, --routed FILE, --edit SED, --out DIR, --period NS)" ;;
   esac
 done
+check_period
+say "clk period $period ns"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -92,7 +95,7 @@ for view in $views; do
   for input in idle video; do
     log=$folder/$input.log
     say "$view, $input input: simulating, log $log"
-    if run_sim reset_x_tb "$folder/files.f" "$log" $([ $input = video ] && echo +video); then
+    if run_sim reset_x_tb "$folder/files.f" "$log" "+period_ns=$period" $([ $input = video ] && echo +video); then
       passed=$((passed + 1))
       results+=("$view/$input PASS ($sim_seconds s)")
     else

@@ -16,9 +16,12 @@ while [ $# -gt 0 ]; do
     --report) report=$2; shift 2 ;;
     --edit) edit=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) fail "unknown option $1 (--netlist FILE, --report FILE, --edit SED, --out DIR)" ;;
+    --period) period=$2; shift 2 ;;
+    *) fail "unknown option $1 (--netlist FILE, --report FILE, --edit SED, --out DIR, --period NS)" ;;
   esac
 done
+check_period
+say "clk period $period ns, the chains shift on their own 25 MHz clock"
 
 # Take the netlist and the chain report together, since the flow may be rerun meanwhile
 rm -rf "$out"
@@ -73,7 +76,7 @@ for select in high low; do
   say "simulating with spi_cs_n $select, log $log"
   extra=()
   [ $select = low ] && extra=(+spi_cs_low)
-  if ! run_sim scan_shift_tb "$out/files.f" "$log" "${plusargs[@]}" "${extra[@]}"; then
+  if ! run_sim scan_shift_tb "$out/files.f" "$log" "+period_ns=$period" "${plusargs[@]}" "${extra[@]}"; then
     fail "scan shift failed with spi_cs_n $select"
   fi
   say "spi_cs_n $select: $(grep -c '^scan: chain .* mismatches 0 unknown 0' "$log") of 8 chains intact, simulated in $sim_seconds s"

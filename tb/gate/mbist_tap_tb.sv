@@ -4,10 +4,17 @@
 
 module mbist_tap_tb;
 
-  localparam realtime CLK_PERIOD = 8.333;
   localparam realtime VID_CLK_PERIOD = 13.333;
   localparam realtime TCK_PERIOD = 50.0;
   localparam int MACROS = 11;
+
+  // The shortest rst_n is 1 us at any core clock, because it must span four cycles of a 4 MHz pixel clock
+  localparam realtime RST_LENGTH = 1000.0;
+
+  // Waits and bounds in clk cycles
+  localparam int SETTLE_CYCLES = 240;
+  localparam int DONE_TIMEOUT_CYCLES = 31680;
+  localparam int STOP_BOUND_CYCLES = 4200;
 
   logic        clk = 0;
   logic        rst_n = 0;
@@ -39,7 +46,14 @@ module mbist_tap_tb;
 
   tcon_chip dut (.*);
 
-  always #(CLK_PERIOD / 2) clk = !clk;
+  realtime clk_period = 8.333;
+
+  // Take the core clock period before the clock starts
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = !clk;
+  end
+
   always #(VID_CLK_PERIOD / 2) vid_clk = !vid_clk;
 
   int errors = 0;
@@ -230,13 +244,15 @@ module mbist_tap_tb;
     stopped = 0;
 
     // Reset at the minimum lengths with the clocks running
-    #50;
+    #(TCK_PERIOD);
     tdo_check_low();
-    #50;
+    #(TCK_PERIOD);
     jtag_trst_n = 1;
-    #900;
+    #(RST_LENGTH - 2 * TCK_PERIOD);
     rst_n = 1;
-    #2000;
+
+    // Let the core leave reset, and start the TAP on a whole TCK period
+    #(TCK_PERIOD * $ceil(SETTLE_CYCLES * clk_period / TCK_PERIOD));
     tck_cycle(1, 0, tdo);
     tck_cycle(0, 0, tdo);
 
@@ -254,12 +270,12 @@ module mbist_tap_tb;
     start_time = $realtime;
     $display("mbist: %t: START written", $realtime);
 
-    // Poll MBIST_STATUS until DONE
+    // Poll MBIST_STATUS until DONE, or for DONE_TIMEOUT_CYCLES of clk
     load_instruction(4'b1001);
     seen_running = 0;
     polls = 0;
     do begin
-      #5000;
+      #(100 * TCK_PERIOD);
       tap_shift(0, 27, '0, status);
       polls++;
       $display("mbist: %t: status %07h done %b running %b fail %011b", $realtime, status[26:0],
@@ -286,11 +302,11 @@ module mbist_tap_tb;
         $display("mbist: %t: stop requested by %s", $realtime, stop_kind == "trst" ? "jtag_trst_n" : "STOP_REQ");
         load_instruction(4'b1001);
       end
-    end while (status[0] !== 1'b1 && polls < 40);
+    end while (status[0] !== 1'b1 && $realtime - start_time < DONE_TIMEOUT_CYCLES * clk_period);
     done_time = $realtime;
 
     if (stop_kind != "") begin
-      if (!stopped || done_time - start_time > 35000.0) begin
+      if (!stopped || done_time - start_time > STOP_BOUND_CYCLES * clk_period) begin
         $display("mbist: ERROR the stop did not end the run early");
         errors++;
       end else begin

@@ -4,13 +4,14 @@
 
 module reset_x_tb;
 
-  localparam realtime CLK_PERIOD = 8.333;
   localparam realtime VID_CLK_PERIOD = 13.333;
   localparam realtime SPI_SCLK_PERIOD = 100.0;
   localparam realtime TCK_PERIOD = 50.0;
-  localparam realtime RST_LENGTH = 1000.0;
   localparam realtime TRST_LENGTH = TCK_PERIOD;
-  localparam realtime WATCH_LENGTH = 45000.0;
+  localparam int WATCH_CYCLES = 5400;
+
+  // The shortest rst_n is 1 us at any core clock, because it must span four cycles of a 4 MHz pixel clock
+  localparam realtime RST_LENGTH = 1000.0;
 
   logic        clk = 0;
   logic        rst_n = 0;
@@ -42,8 +43,14 @@ module reset_x_tb;
 
   tcon_chip dut (.*);
 
-  // Run every clock from time zero
-  always #(CLK_PERIOD / 2) clk = !clk;
+  realtime clk_period = 8.333;
+
+  // Run every clock from time zero, clk at the period of +period_ns
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = !clk;
+  end
+
   always #(VID_CLK_PERIOD / 2) vid_clk = !vid_clk;
   always #(SPI_SCLK_PERIOD / 2) spi_sclk = !spi_sclk;
   always #(TCK_PERIOD / 2) jtag_tck = !jtag_tck;
@@ -77,6 +84,7 @@ module reset_x_tb;
   int      led_latch_rises = 0;
   int      pnl_clk_rises = 0;
   realtime last_unknown = -1.0;
+  realtime watch_step;
   int      tdo_samples = 0;
   int      tdo_errors = 0;
 
@@ -166,12 +174,16 @@ module reset_x_tb;
     $display("reset_x: %t: jtag_trst_n released", $realtime);
     #(RST_LENGTH - TRST_LENGTH);
     rst_n = 1;
-    $display("reset_x: %t: rst_n released, watching %0.0f us", $realtime, WATCH_LENGTH / 1000.0);
+
+    // Watch for WATCH_CYCLES of clk in three steps of whole microseconds, which takes in the blank LED
+    // frame of 512 bits at clk/8 and its latch
+    watch_step = 1000.0 * $ceil(WATCH_CYCLES * clk_period / 3000.0);
+    $display("reset_x: %t: rst_n released, watching %0.0f us", $realtime, 3 * watch_step / 1000.0);
     watching = 1;
     judge("release");
 
     for (int step = 1; step <= 3; step++) begin
-      #(WATCH_LENGTH / 3);
+      #(watch_step);
       $display("reset_x: %t: %0d samples, %0d errors", $realtime, samples, errors);
     end
     watching = 0;
