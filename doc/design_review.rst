@@ -277,3 +277,160 @@ Cases worked through without a fault include the memory capacities (stats 416 of
 coefficients 896 of 1,024, field 384 of 512), the iterate RAM bandwidth, a solve against a
 field (7,168 of 666,667 cycles), the LED link's 2,048 bits a field, the macro area of
 1.046 mm2, the pad count per side, and the video, panel, LED and scan port budgets.
+
+150 MHz grade plan
+------------------
+
+The plan of the 150 MHz grade (specification, section 150 MHz grade) was read the same way, from
+the requirements and that section only, by a reviewer who had no part in it, with its windows,
+counts and areas recomputed by arithmetic and concrete cases worked through it: the read and
+input paths of each macro with the lead, a reset released in each mode, MBIST at 150 MHz and
+the LED link at core/8. The grade is planned and not built, so most rows are covered by runs
+that the grade's own layout will make.
+
+.. list-table:: Review findings of the 150 MHz grade plan
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The lead targets fell outside the plan's own windows: spread_ram at 0.70 to 0.75 ns
+       needs a lead of 0.818 to 1.119 ns, iter_ram0 needs 0.651 to 0.696 ns, and coef_ram0's
+       target sat on its lower edge
+     - high
+     - Each window is stated as a shift of A_CLK, from 0.15 ns less the read slack to the input
+       slack less 0.15 ns, and each macro aims at its middle
+     - tcon150 sign-off timing, slow, each mode
+   * - G-2
+     - A whole tree level is a step of about 0.8 ns, which leaves coef_ram0's inputs at -0.17
+       ns and is 17 times iter_ram0's 0.045 ns window; the leads moved by 0.25 ns from
+       placement to route
+     - high
+     - The tree takes the level below the target, and a scripted stage on the routed database
+       trims each macro branch with delay cells in steps under 0.045 ns
+     - tcon150 sign-off timing, slow; hold at fast
+   * - G-3
+     - The macros' own least period and pulse widths were not checked, with clock to DOUT at 94
+       to 97% of 6.667 ns
+     - high
+     - The views give a 0.4 ns least high pulse against 3.333 ns phases and no least period;
+       the cycle time is listed as what the plan cannot show
+     - sign-off pulse-width checks; cycle time open
+   * - G-4
+     - Fewer tree levels fight leads of up to about 1.1 ns, since the registers must stand the
+       macro latency plus the lead later (1.8 to 2.0 ns)
+     - medium
+     - The register tree keeps its latency, and the macro pins are left out of its skew bound
+     - tcon150 sign-off timing, slow
+   * - G-5
+     - Paths named after spread_ram.dout (-0.149 ns) and recip_ram.dout (-0.038 ns) read as if
+       they started at the macro pin, which would narrow spread_ram's window to 0.09 ns
+     - low
+     - The plan says that dout is the wrapper's read register at the pins, which the shift does
+       not move
+     - tcon150 sign-off timing
+   * - G-6
+     - In the MBIST mode the BIST inputs take the shift too: +0.291 ns of MBIST slack less
+       coef_ram0's 0.340 ns shift would miss, and MBIST moves from 120 to 150 MHz unstated
+     - medium
+     - No shift above 0.52 ns (the BIST inputs' worst +0.675 ns less 0.15) until the grade
+       tables each macro's BIST inputs; MBIST at 150 MHz is in the grade's definition
+     - tcon150 sign-off timing, mbist mode; MBIST through the TAP at 6.667 ns (run 44)
+   * - G-7
+     - IR drop scales by 1.25 with the clock, and the plan gave no release figure to scale
+     - medium
+     - Release 1.2's 0.473% at 1.25 times the MBIST power gives about 0.59% at 150 MHz, against
+       2%
+     - tcon150 sign-off IR drop
+   * - G-8
+     - An extra reset stage adds a cycle to every release, so a rst_n to SPI release of 6
+       cycles would become 7, over the stated count
+     - high
+     - The last stage is copied into each band instead of adding one, so every count stays
+     - testbench +test=resets and +test=spi at PERIOD_NS=6.667; gate-level reset bench
+   * - G-9
+     - In scan shift a band stage after the bypass would reset its band while the chain shifts
+       through it
+     - high
+     - The test-mode bypass stands after each copy, bounded by the 40 ns shift period
+     - scan shift on the grade's routed netlist; tcon150 sign-off, shift and capture
+   * - G-10
+     - The plan did not say how the band stage asserts reset, and put u_vid_pix_reset at the
+       north pads, away from vid_clk
+     - medium
+     - Each copy clears asynchronously from rst_n, so reset asserts with the clock stopped;
+       u_vid_pix_reset stays by the pixel logic
+     - gate-level reset bench from four states at 6.667 ns
+   * - G-11
+     - Both LED options changed a requirement: a 28 ns board part for the stated 30 ns, or
+       core/10 for core/8
+     - high
+     - The data and latch are launched 5 cycles ahead of the rising led_clk (33.33 ns, +4.7
+       ns), keeping core/8 and 30 ns; the drivers' hold under 20 ns goes to the customer
+     - tcon150 sign-off timing of led_data and led_latch; testbench LED monitor at
+       PERIOD_NS=6.667
+   * - G-12
+     - Letting the freeze utilization rise relaxed the 56% target, while the new registers take
+       4,500 to 12,000 um2 against about 6,000 um2 left
+     - high
+     - 56% is kept by area recovery at synthesis; if the freeze netlist does not fit, the
+       change goes to the customer before layout
+     - freeze-area script and CI floorplan check on the grade
+   * - G-13
+     - A posted statistics write loses the first of two updates of one word in successive
+       cycles, and a write pending at VSYNC or in MBIST was open
+     - medium
+     - Forwarding at distances 1 and 2, the posted write's own RAM select across the swap, the
+       path off in MBIST, and a cycle schedule before the RTL
+     - open: new testbench cases (back-to-back updates of one zone, VSYNC with a write pending)
+   * - G-14
+     - A second read stage moves a read one cycle from any side effect and from hardware
+       updates
+     - low
+     - No register changes on a read; the one-cycle shift of a colliding update goes into the
+       collision table
+     - testbench +test=spi at PERIOD_NS=6.667
+   * - G-15
+     - Synthesis can merge the host_go copies back into one net
+     - low
+     - The copies are kept through synthesis and mapped in the equivalence proof
+     - grade synthesis report; equivalence proof
+   * - G-16
+     - Retimed logic lands in stages whose slack the plan does not give
+     - low
+     - The adder level moves only once the receiving stage's slack at 6.667 ns is known
+     - tcon150 sign-off timing
+   * - G-17
+     - The rst_n bound is a literal 8.333 ns, and the tree, reset and placement changes would
+       alter files that release 1.2 reads
+     - high
+     - Every period literal is substituted with a checked count, and the grade's settings and
+       hooks stand in files that only GRADE=150 reads
+     - make signoff without a grade gives release 1.2's routed DEF byte for byte
+   * - G-18
+     - A tcon150 level could hold release 1.2's sign-off hostage, or make signoff stop
+       rebuilding every level
+     - medium
+     - tcon150 has its own configuration on the same limits and runs as make signoff GRADE=150
+     - make signoff with and without GRADE=150
+   * - G-19
+     - The testbench was to stay unchanged while the grade moves the LED lead and the
+       statistics timing
+     - medium
+     - The checks that the grade's RTL moves land with that RTL before layout, other clocks
+       keep their periods, and resets stated in ns stay in ns
+     - testbench at PERIOD_NS=6.667 on the grade's RTL
+   * - G-20
+     - The capture clock of the grade was not stated
+     - low
+     - Capture keeps the tester's 25 MHz, so the grade has no at-speed test
+     - tcon150 sign-off, capture mode
+   * - G-21
+     - Figures: 31 cells on the rst_n path, not 32, the freeze area, and the macros' derate
+     - low
+     - Corrected in the plan
+     - plan text

@@ -140,7 +140,7 @@ and ``jtag_tdo``, which uses the tri-state ``sg13g2_IOPadTriOut30mA`` (Tri30). E
      - clk / 8
      - Out16
      - N
-     - LED link clock, 15 MHz, from a flop. Pulses only during a transfer.
+     - LED link clock from a flop, rate in section Core clock counts. Pulses only during a transfer.
      -
    * - ``led_data``
      - out
@@ -573,8 +573,8 @@ registers to their reset values. The pixel-path and solver resets leave the regi
    * - FLAGS.SHORT_FIELD, LONG_FIELD
      - A field had fewer or more than 8 ZONE_H lines before the next accepted VSYNC
    * - FLAGS.EARLY_VSYNC
-     - A VSYNC was ignored because it came less than 18,432 ``clk`` cycles after the last
-       accepted one
+     - A VSYNC was ignored because it came within the EARLY_VSYNC window (see Core clock
+       counts) after the last accepted one
    * - FLAGS.VIDEO_TIMEOUT
      - No VSYNC was accepted for VSYNC_TIMEOUT x 1024 ``clk`` cycles, and the LEDs were blanked
    * - FLAGS.PANEL_UNDERFLOW
@@ -602,6 +602,103 @@ registers to their reset values. The pixel-path and solver resets leave the regi
 
 A flag stays set until you write 1 to it. The arithmetic that uses MEAN_MUL, TARGET_MIX and
 DEFAULT_BL is given in the specification, section Number formats and arithmetic.
+
+Core clock counts
+-----------------
+
+Some times of the chip are counted in cycles of ``clk``, so they follow the core clock. The table
+gives each such count that you can see at the pins or in the registers, with its time at the
+120 MHz (8.333 ns) of this release and at 150 MHz (6.667 ns). The 150 MHz column is for a speed
+grade that is planned and not built. Its figures take the RTL of this release unchanged, so each
+count is the same in both columns and only its time changes.
+
+.. list-table:: Host-visible counts in core clock cycles
+   :header-rows: 1
+   :widths: 28 14 16 16 26
+
+   * - Behaviour
+     - ``clk`` cycles
+     - 120 MHz
+     - 150 MHz
+     - What you program
+   * - Video time-out, from the accepted VSYNC to the blank request (FLAGS.VIDEO_TIMEOUT one
+       cycle later)
+     - VSYNC_TIMEOUT x 1,024 + 4
+     - 8.533 us a unit
+     - 6.827 us a unit
+     - VSYNC_TIMEOUT, see below
+   * - Video time-out at the reset value (VSYNC_TIMEOUT = 1000)
+     - 1,024,004
+     - 8.533 ms
+     - 6.827 ms
+     - 1000 at 120 MHz, 1250 at 150 MHz for the same 8.533 ms
+   * - Longest video time-out (VSYNC_TIMEOUT = 65,535)
+     - 67,107,844
+     - 559.2 ms
+     - 447.4 ms
+     -
+   * - EARLY_VSYNC window. A VSYNC that reaches ``clk`` sooner than this after the last accepted
+       one is ignored and sets EARLY_VSYNC.
+     - 18,432
+     - 153.6 us
+     - 122.9 us
+     - Nothing, the window is fixed
+   * - Least line period, vertical blanking and horizontal blanking, with the counts of the
+       specification, section Video timing limits
+     - as given there
+     - 708.3 ns, 733.3 ns and 16.7 ns
+     - 566.7 ns, 586.7 ns and 13.3 ns
+     - Nothing. Your video source meets them.
+   * - LED bit period, ``led_clk`` at ``clk`` / 8
+     - 8
+     - 66.67 ns (15 MHz)
+     - 53.33 ns (18.75 MHz)
+     - Nothing, the divider is fixed
+   * - ``led_data`` and ``led_latch`` change ahead of the rising ``led_clk``
+     - 4
+     - 33.33 ns
+     - 26.67 ns
+     - Nothing, see below
+   * - LED frame, 512 bits on each lane
+     - 4,096
+     - 34.13 us
+     - 27.31 us
+     -
+   * - Blank transfer, from the rise of its request to the rise of ``led_latch``
+     - 4,098 to 4,105
+     - 34.15 to 34.21 us
+     - 27.32 to 27.37 us
+     -
+   * - ``led_latch`` high
+     - 8
+     - 66.67 ns
+     - 53.33 ns
+     -
+   * - SOLVE_CYCLES at full scale
+     - 65,535
+     - 546.1 us
+     - 436.9 us
+     - Nothing. Multiply a reading by the clock period of the grade.
+   * - ``rst_n`` rising to the release of the SPI port
+     - at most 6
+     - 50.0 ns
+     - 40.0 ns
+     - Nothing. The wait given in section SPI covers both.
+
+**VSYNC_TIMEOUT.** Choose a time-out t that is longer than your longest field period, and write
+VSYNC_TIMEOUT = ceil(t x f / 1024) for a core clock of f. At 180 fields/s a field lasts 5.556 ms,
+which is 651.0 units at 120 MHz and 813.8 units at 150 MHz. The reset value is meant for 120 MHz,
+where it suits video of 117.2 fields/s or more. At 150 MHz it still outlasts a field at 180
+fields/s, but it fires during video slower than 146.5 fields/s, so write the 150 MHz value of the
+table there. VSYNC_TIMEOUT is the only register whose setting depends on the core clock. The others
+count pixels, lines or values.
+
+**LED link.** The link has no divider setting, so its bit rate follows the core clock. At 150 MHz
+the lead of ``led_data`` and ``led_latch`` ahead of the rising ``led_clk`` is shorter than the
+board's part of the LED budget in the Port timing table, so that budget holds at 120 MHz only. The
+150 MHz grade therefore needs LED drivers that take its faster bit rate and a board part of the
+budget shorter than that lead, or else a lower link rate, which the RTL cannot give without a
+change.
 
 
 Table windows
@@ -749,7 +846,7 @@ Where the order is free, the table says so, and a testbench must accept either o
      - Each rise of PIX_RESET, by a write of 1 while the bit is 0 or by the end of an MBIST run
        that finds it 0, requests the blank transfer that MBIST start and the video time-out
        send, one clk cycle after the bit changes: the LED link drops any transfer in progress,
-       unlatched, and sends one frame of zeros, latched at once (about 34 us). Writing 1 while
+       unlatched, and sends one frame of zeros, latched at once (see Core clock counts). Writing 1 while
        the bit is set sends nothing. The LEDs stay dark until the first field transfer after
        the pixel path restarts is latched. If you clear the bit and video restarts before the
        blank is latched, that field transfer replaces the blank. Release 1.2 makes this

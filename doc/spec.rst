@@ -204,6 +204,123 @@ every run.
 An inverted copy would leave the panel data short of setup at the slow corner through the
 10 pF board load.
 
+Counts in core clock cycles
+---------------------------
+
+Several units count time in ``clk`` cycles, so their times follow the core clock. The counts that
+you can see at the pins and in the registers, and what you program for each clock, are given in
+the interface specification, section Core clock counts, table Host-visible counts in core clock
+cycles. That section also says what the 150 MHz column stands for. The counts inside the chip are
+given below.
+
+A synchronizer (``sync_bit``, ``sync_reset``) passes a change in two edges of its destination
+clock. When the change is asynchronous to that clock, the first stage can take it one edge late, so
+the change takes at most three cycles. The crossings into ``vid_clk``, ``spi_sclk`` and
+``jtag_tck`` count in their own clocks and keep their times at 150 MHz, and so does each rule that
+the interface specification gives in pixel clock, SCLK or TCK periods, because its ``clk`` part
+only grows shorter. The read pointers that cross back to the write side of each FIFO feed no full
+flag and no other logic.
+
+.. list-table:: Internal counts in core clock cycles
+   :header-rows: 1
+   :widths: 34 14 13 13 26
+
+   * - Behaviour
+     - ``clk`` cycles
+     - 120 MHz
+     - 150 MHz
+     - Note
+   * - ``rst_n`` rising to the release of the core reset (``u_core_reset``)
+     - at most 3
+     - 25.0 ns
+     - 20.0 ns
+     -
+   * - CONTROL.PIX_RESET or SOLVER_RESET set, to the reset of its logic
+     - 1
+     - 8.3 ns
+     - 6.7 ns
+     - through the hold flop, then asserted asynchronously in both clocks
+   * - CONTROL.PIX_RESET or SOLVER_RESET cleared, to the release of ``u_pix_reset`` or
+       ``u_solver_reset``
+     - 3
+     - 25.0 ns
+     - 20.0 ns
+     - The hold flop is a ``clk`` flop, so the release is synchronous. ``u_vid_pix_reset``
+       releases at most 3 ``vid_clk`` cycles after the hold flop.
+   * - ``spi_cs_n`` high to the end of the SPI hold (``u_cs_n_sync``, ``spi_hold``)
+     - at most 4
+     - 33.3 ns
+     - 26.7 ns
+     -
+   * - SPI request to the register bus (``u_request_sync``, ``bus_req``)
+     - at most 4
+     - 33.3 ns
+     - 26.7 ns
+     - The reply crosses back in 3 SCLK periods at most (``u_ack_sync``).
+   * - MBIST START or STOP_REQ to the start or stop request in ``clk`` (``u_start_sync``,
+       ``u_stop_sync``)
+     - at most 4
+     - 33.3 ns
+     - 26.7 ns
+     - The TAP holds each for one TCK period, at least 6 ``clk`` cycles at either clock.
+   * - Video word through ``pix_fifo``, from its write to the head register
+     - at most 4
+     - 33.3 ns
+     - 26.7 ns
+     - write pointer synchronizer, then the head register
+   * - Panel FIFO underflow to FLAGS.PANEL_UNDERFLOW (``u_underflow_sync``)
+     - at most 5
+     - 41.7 ns
+     - 33.3 ns
+     - The acknowledge crosses back in 3 ``vid_clk`` cycles at most.
+   * - ``clk`` part of the panel delay D (see Data flow)
+     - 30
+     - 250 ns
+     - 200 ns
+     - At 150 MHz this is 15 ``vid_clk`` cycles at 75 MHz, so D leaves 7 cycles of margin.
+   * - ``clk`` part of the least ``rst_n`` low (see Resets)
+     - 4
+     - 33.3 ns
+     - 26.7 ns
+     - The pixel clock part sets the minimum at both clocks.
+   * - ``clk`` part of the least CONTROL.PIX_RESET (see Resets)
+     - 8
+     - 66.7 ns
+     - 53.3 ns
+     - The pixel clock part sets the minimum at both clocks.
+   * - Least CONTROL.SOLVER_RESET (see Resets)
+     - 4
+     - 33.3 ns
+     - 26.7 ns
+     - Two SPI frames always take longer.
+   * - ``jtag_trst_n`` low, seen as an MBIST stop through ``u_stop_sync``
+     - more than 1
+     - more than 8.3 ns
+     - more than 6.7 ns
+     - The least length of one TCK period covers it at both clocks.
+   * - MBIST run, MBIST_ACTIVE and the reset request high
+     - 5,136
+     - 42.80 us
+     - 34.24 us
+     - 5,120 accesses and 16 cycles of entry and exit
+   * - Solve of the chip testbench's workload, the sign-off figure bench_solve_cycles of release
+       1.2
+     - 13,352
+     - 111.3 us
+     - 89.0 us
+     - 2.0% of a field at 180 fields/s at 120 MHz (666,667 cycles), 1.6% at 150 MHz
+       (833,333 cycles)
+   * - Solve goal, from the sign-off goal solve_rate (see Solver)
+     - 13,376
+     - 111.5 us
+     - 89.2 us
+     -
+
+The solve and the LED transfer of a field must both end within the least field period, which is
+the EARLY_VSYNC window of the interface specification's table. At either clock a solve takes a
+small part of a field at 180 fields/s, so the solve rate needs no change for the faster clock.
+None of the counts above has a setting that you program.
+
 
 Resets
 ======
@@ -373,8 +490,8 @@ Solver). The period is the sum of the two rounded up to a multiple of 1,024, whi
 cycles for the solve's waits on the stats and field RAMs and for host coefficient accesses, even
 if the solve started only after the transfer. The solver unit testbench measured up to 14,098
 cycles with a host coefficient access every few cycles, and up to 13,526 with sparse grants. At
-180 fields/s a field lasts 666,667 cycles, so the limit matters only for the reduced frames of
-the testbench.
+180 fields/s a field lasts far longer (see Counts in core clock cycles), so the limit matters
+only for the reduced frames of the testbench.
 
 **Latch position.** The LED drivers take the new intensities at the latch strobe. Set
 LATCH_LINE to the panel line at which the panel starts to show the new field, so that colour c
@@ -383,8 +500,9 @@ the pipeline's line count, and the strobe is requested once a field, at the firs
 y >= LATCH_LINE. If the field has fewer lines, its transfer is not latched, and the next
 transfer replaces it.
 
-**Video loss.** If no VSYNC is accepted for VSYNC_TIMEOUT x 1024 ``clk`` cycles (8.53 ms at the
-reset value), VIDEO_TIMEOUT is set and the LED link sends a frame of zeros followed at once by a
+**Video loss.** If no VSYNC is accepted for VSYNC_TIMEOUT x 1024 ``clk`` cycles (see the
+interface specification, section Core clock counts), VIDEO_TIMEOUT is set and the LED link
+sends a frame of zeros followed at once by a
 latch strobe, independent of LATCH_LINE and of ``vid_clk``. The watchdog is reset by ``rst_n``
 only, not by the pixel-path reset. It is armed by each accepted VSYNC, stays unarmed after
 ``rst_n`` until the first one, and re-arms at the next accepted VSYNC after it fires. The same
@@ -765,7 +883,8 @@ intensity is sent MSB first.
      - 96 to 127
      - 6 and 7
 
-A lane sends 512 bits in 512 ``led_clk`` periods, 4,096 ``clk`` cycles (34.1 us). ``led_clk``
+A lane sends 512 bits in 512 ``led_clk`` periods, 4,096 ``clk`` cycles (times in the interface
+specification, section Core clock counts). ``led_clk``
 pulses only for these bits, exactly 512 rising edges a transfer, and is low otherwise, so the
 drivers' shift registers hold the frame until the latch. ``led_latch`` is high for 8 ``clk``
 cycles, and the drivers take it on its own rising edge. It follows the last bit at once for a
@@ -835,7 +954,7 @@ table access, and the LED link drops any transfer and sends one blank frame, lat
    * - 3
      - MBIST_ACTIVE and the reset request drop
 
-A clean run takes about 45 us. A_BIST_EN comes from a ``clk`` register
+The run's time is given in Counts in core clock cycles. A_BIST_EN comes from a ``clk`` register
 of the controller, A_CLK and A_BIST_CLK are one net, and each SRAM wrapper asserts in simulation
 that no access stands in the cycle before or the cycle of a change of A_BIST_EN. DONE and the
 fail flags are held until the next start. MBIST_CTRL.STOP_REQ or ``jtag_trst_n`` low during a
@@ -1191,3 +1310,422 @@ ZONE_W = 4 they proceed only in blanking.
 **Backlight.** The column values of the next line are computed during the current one. If a line
 starts before its values are ready, they are swapped in one line late, and the line after that
 is right again.
+
+
+150 MHz grade
+=============
+
+The 150 MHz grade is release 1.2's chip with ``clk`` at 6.667 ns in the functional, MBIST and TAP
+modes. Every other clock, port budget and mode, the outline, the pads and the macros stay as in
+release 1.2, and the grade is signed off as level ``tcon150``. This section gives the plan for its
+layout. It rests on release 1.2's routed ECO layout timed at 6.667 ns with the sign-off's
+parasitics, one mode and corner a run (run 45, "Run 45: release 1.2's layout at the 150 MHz
+grade"). You can repeat that analysis on a routed build with ``make grade-timing``.
+
+Where release 1.2 stands at 6.667 ns
+------------------------------------
+
+At 6.667 ns the release layout misses setup at the slow corner on 170 endpoints in each of the
+three modes, and meets hold at both corners, since hold does not depend on the period. The same
+170 endpoints miss in every mode, because MBIST and the TAP add no failing path of their own.
+
+.. list-table:: Release 1.2's layout at clk 6.667 ns, functional mode
+   :header-rows: 1
+   :widths: 34 12 8 12 12
+
+   * - Path class
+     - Setup, slow (ns)
+     - Misses
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - SRAM read, 256x48
+     - +0.592
+     - 0
+     - +4.309
+     - +1.494
+   * - SRAM read, 512x16
+     - -0.076
+     - 1
+     - +5.241
+     - +1.844
+   * - SRAM read, 512x32
+     - -0.060
+     - 35
+     - +5.295
+     - +1.873
+   * - SRAM read, 512x64
+     - -0.190
+     - 89
+     - +5.050
+     - +1.749
+   * - SRAM inputs, worst of 11 macros (stats_ram0)
+     - +0.014
+     - 0
+     - +0.398
+     - +0.134 (panel_ram)
+   * - Reset ``rst_n``, against its 8.333 ns bound
+     - +0.264
+     - 0
+     - false path
+     - false path
+   * - Reset, synchronized core and solver (recovery)
+     - +0.512
+     - 0
+     - +0.507
+     - +0.178
+   * - Reset, pixel path (recovery, removal)
+     - +1.679
+     - 0
+     - +0.480
+     - +0.167
+   * - MBIST
+     - +0.291
+     - 0
+     - +0.421
+     - +0.161
+   * - LED link, into ``led_clk``
+     - -1.923
+     - 5
+     - +23.029
+     - +25.018
+   * - Solver MAC
+     - -0.221
+     - 27
+     - +0.636
+     - +0.220
+   * - Compensation
+     - -0.099
+     - 2
+     - +0.453
+     - +0.155
+   * - Statistics
+     - -0.075
+     - 3
+     - +0.518
+     - +0.179
+   * - Crossing bounds (at 6.667 ns)
+     - +3.248
+     - 0
+     - false path
+     - false path
+   * - I/O ports
+     - +1.306
+     - 0
+     - +1.015
+     - +0.331
+   * - Rest (register block, backlight, solver control)
+     - -0.289
+     - 8
+     - +0.429
+     - +0.143
+
+Every slack in the table moved by the period change alone, against the release figures at
+8.333 ns (setup +0.264 ns, hold +0.134 ns fast, from the same runs). Most misses are short of
+0.3 ns. The LED link is the exception, and layout cannot close it.
+
+SRAM clock lead
+---------------
+
+A read path is the macro's clock to DOUT (5.60 ns for the 256x48 at slow as timed, with the 5%
+derate and the slew of its clock, and 6.66 to 6.85 ns for the 512-word macros) and a capture flop beside the pins. At 6.667 ns, less 0.25 ns of
+uncertainty and about 0.34 ns of setup, only the lead of the macro clock over its read flops is
+left for wire and skew. Today's leads are 0.46 to 0.95 ns, so 7 of the 11 macros miss.
+
+Moving a macro's A_CLK earlier by a shift adds the shift to each read slack and takes it from each
+input slack (address, data and enables, which are captured at A_CLK). The table gives, with
+0.15 ns kept on both sides, the shift that each macro needs and the most that its inputs can give.
+Hold at the macro inputs gains the shift, and read hold at fast keeps more than 1.4 ns.
+
+.. list-table:: Lead that the reads need, and what the inputs can give, at 6.667 ns, slow
+   :header-rows: 1
+   :widths: 16 10 12 12 14 14 22
+
+   * - Macro
+     - Size
+     - Lead today (ns)
+     - Read setup (ns)
+     - Input setup (ns)
+     - Shift needed (ns)
+     - Shift the inputs allow (ns)
+   * - degamma_ram
+     - 256x48
+     - 0.55 to 0.59
+     - +0.592
+     - +0.260
+     - none
+     - 0.110
+   * - field_ram
+     - 512x16
+     - 0.58 to 0.60
+     - +0.087
+     - +2.165
+     - 0.063
+     - 2.015
+   * - spread_ram
+     - 512x64
+     - 0.73 to 0.95
+     - +0.062
+     - +0.539
+     - 0.088
+     - 0.389
+   * - recip_ram
+     - 512x32
+     - 0.59 to 0.64
+     - -0.022
+     - +1.218
+     - 0.172
+     - 1.068
+   * - panel_ram
+     - 512x64
+     - 0.58 to 0.68
+     - -0.057
+     - +1.321
+     - 0.206
+     - 1.171
+   * - stats_ram0
+     - 512x32
+     - 0.58 to 0.66
+     - -0.013
+     - +0.014
+     - 0.163
+     - none (-0.136)
+   * - stats_ram1
+     - 512x32
+     - 0.57 to 0.69
+     - -0.060
+     - +0.209
+     - 0.210
+     - 0.059
+   * - coef_ram0
+     - 512x64
+     - 0.46 to 0.55
+     - -0.190
+     - +0.670
+     - 0.340
+     - 0.520
+   * - coef_ram1
+     - 512x64
+     - 0.63 to 0.80
+     - -0.015
+     - +0.808
+     - 0.165
+     - 0.658
+   * - iter_ram0
+     - 512x16
+     - 0.56 to 0.63
+     - +0.059
+     - +0.286
+     - 0.090
+     - 0.136
+   * - iter_ram1
+     - 512x16
+     - 0.60 to 0.62
+     - -0.076
+     - +0.643
+     - 0.226
+     - 0.493
+
+The window of a macro is the shift s of its A_CLK with s >= 0.15 - read slack and
+s <= input slack - 0.15, so it is a shift from today's clock, not one lead for every macro. The
+grade aims each macro at the middle of its window: about 0.24 ns for spread_ram, 0.41 for
+coef_ram1, 0.43 for coef_ram0, 0.36 for iter_ram1, 0.11 for iter_ram0, 0.62 for recip_ram, 0.69
+for panel_ram and 1.04 for field_ram, and no shift for degamma_ram, whose address inputs from
+the register block give only 0.11 ns. In the MBIST mode the macros' BIST inputs are timed
+against the same A_CLK, and their worst slack is +0.675 ns, so no shift above 0.52 ns is taken
+until the grade's own run tables the BIST inputs of each macro. iter_ram0's window is 0.045 ns
+wide, and the two statistics RAMs have none: their input paths need the RTL change below before
+any lead closes their reads.
+
+A whole level of the register tree is a step of about 0.8 ns (run 15 took coef_ram0 from 0.46 to
+1.3 ns), wider than every window but field_ram's, recip_ram's and panel_ram's, and the leads moved
+by up to 0.25 ns from the placement estimate to the routed chip. The tree therefore takes the
+macro clocks from the level below their target, and a scripted stage on the routed database trims
+each macro's clock branch with delay cells, in steps well under 0.045 ns, before the ECO stage.
+Read hold at fast loses the shift at fast and keeps more than 1.4 ns for any shift under 0.35 ns.
+Input hold at the macros gains it.
+
+The read paths above start at A_CLK. The paths named after a wrapper's ``dout`` (for example
+``spread_ram.dout`` into the backlight multiplier) start at the wrapper's read register, which
+stands at the macro pins, so the shift does not move them.
+
+The Liberty views of the macros give a least high pulse of 0.4 ns on A_CLK and no least period.
+Each clock phase is 3.333 ns at 6.667 ns, so the pulse width holds with room. The macros' least
+cycle time at 150 MHz is not in the views, and the plan cannot show it (see below).
+
+Reset distribution
+------------------
+
+Today the repair builds the reset nets. The worst ``rst_n`` path runs from the pad through 31
+cells to the bypass multiplexer of ``u_vid_pix_reset``: the pad (1.28 ns), five delay cells
+(2.9 ns) and 25 buffers of the slew and timing repairs (3.7 ns), 8.07 ns in all. It meets its
+bound by 0.264 ns only because the constraints write that bound as 8.333 ns, apart from
+``clk_period``. Held to one grade period it would miss by 1.40 ns. The synchronized resets reach
+their registers through up to 21 cells (``u_solver_reset`` to the MAC, 5.09 ns, recovery
++0.512 ns at 6.667 ns), and the pixel-path reset through 17 (+1.679 ns).
+
+The grade replaces this with a distribution that is designed and placed:
+
+* ``rst_n`` goes from its pad on one buffered net to the first stages of the synchronizers
+  (``u_core_reset``, ``u_solver_reset``, ``u_pix_reset``), which stand by the north pads.
+  ``u_vid_pix_reset`` stays beside the pixel logic that it resets, since ``vid_clk`` enters on
+  the west and south.
+* Each synchronizer's last stage is copied into each band that it resets (solver, pixel and north
+  channel), clocked by that band's leaf clock. A copy is a flop with its D from the first stage
+  and its asynchronous clear from ``rst_n``, so the reset is asserted at once in every band with
+  the clock stopped, and the release keeps its count of clk edges: the copies add no stage, and
+  the count from ``rst_n`` rising to the release of the SPI port stays as the interface
+  specification gives it. The path from the first stage to each copy crosses the chip in one
+  period less uncertainty, about 6.4 ns at slow.
+* Each copy drives a balanced buffer tree, built before timing repair and marked don't touch for
+  it.
+* The test-mode bypass stands after each copy, in each band, so that scan shift through a copy
+  does not reset its band. The bypass net is bounded by the 40 ns shift period, as today, and the
+  hold delay that scan needs is added once where that net is shared.
+* The ``rst_n`` bound is written from ``clk_period`` in the grade's constraints.
+
+RTL changes
+-----------
+
+Each change below keeps every latency that the interface specification states. Retiming moves
+logic across registers that exist. A new register is added only where no stated count runs
+through it.
+
+.. list-table:: RTL changes of the grade
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Path class
+     - What the report shows
+     - Change
+   * - LED link
+     - ``led_data`` and ``led_latch`` miss by 1.92 ns in every layout: they change four ``clk``
+       cycles (26.67 ns) ahead of the rising ``led_clk``, and the board's part of the budget is
+       30 ns.
+     - ``led_data`` and ``led_latch`` are launched 5 ``clk`` cycles ahead of the rising
+       ``led_clk`` instead of 4, 33.33 ns at 150 MHz (+4.7 ns against the 30 ns budget), and
+       the link keeps core/8. The drivers then see the data change 3 cycles (20 ns) after the
+       rising edge, so their hold time must be under 20 ns less the output skew, which goes to
+       the customer with these figures. The other ways each change a requirement: a board part
+       of at most 28 ns, or a divider of 10.
+   * - Statistics RAM inputs
+     - The read-modify-write from ``u_stats_ram1.dout`` to A_DIN of both statistics RAMs takes
+       34 cells (5.3 to 5.6 ns), so neither RAM can take the lead its reads need.
+     - Register the merged word and post the write one cycle later. A read forwards from each
+       pending write at distances 1 and 2, so two updates of one word in successive cycles keep
+       both, and the posted write keeps its own RAM select across the swap at VSYNC. The path is
+       off in MBIST. The port schedule is written cycle by cycle in the section Zone statistics
+       before the RTL, and the testbench gets cases of back-to-back updates of one zone and of a
+       VSYNC with a write pending. Statistics are read after the field, so no stated count
+       moves.
+   * - Solver MAC
+     - 19 of 27 misses are ``host_go`` fanning out to the window registers (18 cells, 5.2 ns of
+       cells and 0.43 ns of wire, -0.221 ns). The rest are one adder level too many between
+       ``difference`` and ``partial_high`` (-0.211 ns) and the ``phase`` decode into the products.
+     - Copies of ``host_go`` near the window registers, kept through synthesis and mapped in the
+       equivalence proof, and the last adder level moved from ``partial_high`` into the stage
+       after it, once that stage's slack at 6.667 ns is known. SOLVE_CYCLES is a reading, and the
+       solve keeps its cycle count.
+   * - Register block
+     - ``host_table`` to ``bus_rdata`` crosses the chip, with 1.19 ns of wire (-0.289 ns).
+     - A second stage in the host read multiplexer. A read has eight dummy SCLK cycles, far longer
+       than one ``clk`` cycle. No register changes when it is read (flags clear on a write of 1),
+       so the stage moves no side effect, but a hardware update in the cycle of a read is now
+       seen one cycle later, and the interface specification's collision table says so.
+   * - Backlight
+     - ``spread_ram.dout`` into the ``products`` multiplier (5 endpoints, -0.149 ns).
+     - Split the multiplier across the product register. The backlight's pixel latency is kept by
+       taking the cycle from the stage after it.
+   * - Compensation, statistics
+     - ``colour`` to ``out_code`` (-0.099 ns), ``recip_ram.dout`` to ``recip`` (-0.038 ns),
+       ``u_regs.mean_mul`` to ``mean2_high`` (-0.075 ns).
+     - None in RTL at first: these are within what placement and sizing gain. ``mean_mul`` is a
+       register setting that changes only at VSYNC, so a local copy in ``zone_stats`` is the fall
+       back.
+
+Clock tree and placement
+------------------------
+
+Latency at slow is 1.6 to 1.9 ns at the registers and 0.8 to 1.2 ns at the macros, with 1.25 ns
+of skew in the sign-off's figure. The 5% derate on that much tree costs about 0.17 ns on a path
+whose clocks part early, which is a large share of a 6.667 ns cycle.
+
+* The register tree keeps its latency, since each lead needs the registers at least the macro's
+  own latency plus the lead later (about 1.8 to 2.0 ns). Its skew bound is tightened among the
+  registers, and the macro pins are left out of it, since their leads are intended.
+* The read flops of each 512-word macro stay at its pins. The statistics RAMs and their merge
+  logic are placed as one group between rows 1 and 2.
+* The register block's read multiplexer is placed at the middle of the solver band, and the
+  copies of ``host_go`` beside the MAC lanes.
+
+Area and utilization
+--------------------
+
+The outline stays: a die of 2468 um, a core of 1747.2 x 1750.14 um (3.058 mm2) and the macros
+(1.046 mm2) where they are. The 1.1 freeze netlist has 0.660 mm2 of standard cells (55.8%), so
+56% leaves about 6,000 um2 for the grade's netlist. The registers that the RTL changes add (the
+merged statistics word and its address, the second read stage, the reset copies and the
+``host_go`` copies, 90 to 190 flops at 49 to 64 um2 each with scan) need 4,500 to 12,000 um2, so
+the grade must recover area elsewhere at synthesis to stay at 56%. The target is not relaxed.
+If the grade's freeze netlist does not fit, the change of target goes to the customer before
+the layout starts. The routed release layout holds 0.733 mm2 of standard cells (58.2% of the
+core) after its repairs.
+
+The release layout has 444 hold cells (249 delay cells and 188 buffers named by the hold repair,
+and 7 delay cells that other repairs renamed), 5,503 um2 or 0.75% of the standard-cell area,
+against the project's limit of 8%. Hold does not depend on the period, and a larger SRAM lead
+adds hold margin at the macro inputs, so the grade's hold area is expected to stay near this.
+
+Power
+-----
+
+Release 1.2's IR script reads 0.473% of drop on VDD at 1.25 times the MBIST power. Switching
+power scales with the clock, so the grade's drop is about 0.59% on the same grid, against 2%, and
+the grid stays.
+
+Pixel-reset fix
+---------------
+
+The grade carries release 1.2's pixel-reset blank in its RTL (the ECO's RTL patch applied to the
+1.1 freeze), so that its layout behaves as the release 1.2 chip and its netlist is proved against
+that RTL directly. The grade needs no spare-cell fix of its own.
+
+Building both
+-------------
+
+Release 1.2 stays built and signed off as it is: ``make signoff`` with no grade set builds the
+same layouts from the same inputs. The grade is selected with ``GRADE=150``:
+
+* Its build folder is ``$(BUILD)/grade150``, so no file of release 1.2's build is touched.
+* Its sources are made in that folder from the 1.1 freeze, the ECO's RTL patch and the grade's
+  own patches, as the ECO's sources are today.
+* Its constraints are written into that folder from the mode constraints, with every literal
+  that follows the core period (``clk_period``, ``crossing_bound`` and the ``rst_n`` bound) set
+  to 6.667 and each substitution count checked, so the release's constraint files, and the
+  hashes that decide when the release flow starts again, do not change.
+* Its layout settings and hooks (the clock-tree trim, the reset copies and their trees, the
+  placement groups) stand in files of its own, which only ``GRADE=150`` reads. Every file that
+  release 1.2's flow reads stays as it is, and ``make signoff`` without a grade must give release
+  1.2's routed DEF byte for byte.
+* Its sign-off level is ``tcon150``, with a configuration of its own on the same limits. It runs
+  as ``make signoff GRADE=150``, apart from release 1.2's sign-off, so neither waits for the
+  other.
+* Its testbench is the release's, run with ``PERIOD_NS=6.667``. The testbench takes every time
+  and setting from the core clock period that it is given, keeps ``vid_clk``, SCLK and TCK at
+  their own periods, and gives each reset that the specification states in ns in ns. The checks
+  that the grade's RTL changes move (the LED lead, the statistics cases) land with that RTL,
+  before the grade's layout starts, and the testbench then stays unchanged through the grade's
+  closure.
+* Capture keeps the tester's 25 MHz, as in release 1.2, so the grade has no at-speed test.
+
+What the plan cannot yet show
+-----------------------------
+
+* The grade netlist's cell area, and so the freeze utilization, which synthesis at 6.667 ns gives.
+* That the tree builder can hit each SRAM lead window, in particular iter_ram0's.
+* That placement and sizing close the misses of less than 0.1 ns without RTL.
+* The LED drivers' hold time, on which the earlier LED launch rests.
+* The macros' least cycle time at 150 MHz, which their views do not give.
+* That the grade's freeze netlist fits 56%.
+* The BIST inputs' slack of each macro against its shift.
+* Power and IR drop at 150 MHz, which this analysis did not run.
+* Timing after the RTL changes, whose own new paths are not in this report.
