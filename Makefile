@@ -11,16 +11,18 @@ export BUILD THREADS
 
 all: gds
 
-# Testbench on RTL
+# Testbench on RTL, at the core clock period given in ns
+PERIOD_NS ?= 8.333
+
 test bench:
-	scripts/run_bench.sh
+	PERIOD_NS=$(PERIOD_NS) scripts/run_bench.sh
 
 # Sources patched for the metal-only ECO, and the testbench on them with their design.json's runs
 eco-sources:
 	scripts/eco_apply.sh $(BUILD)/eco/src
 
 eco-bench: eco-sources
-	BENCH_SOURCES=$(BUILD)/eco/src BENCH_BUILD=$(BUILD)/eco/bench scripts/run_bench.sh
+	BENCH_SOURCES=$(BUILD)/eco/src BENCH_BUILD=$(BUILD)/eco/bench PERIOD_NS=$(PERIOD_NS) scripts/run_bench.sh
 
 # Tool-specific rules: synthesis and equivalence
 include tools/tools.mk

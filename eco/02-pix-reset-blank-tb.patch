@@ -11,7 +11,7 @@
    "spec": "doc/spec.rst",
 --- a/tb/tcon_tb.sv
 +++ b/tb/tcon_tb.sv
-@@ -627,11 +627,13 @@
+@@ -637,11 +637,13 @@
  
    // Latest first bit of a transfer after its cause, in clk cycles
    // The causes are the bench's VSYNC edge for a field, the falling TCK edge in Update-DR for
@@ -27,7 +27,7 @@
    localparam real TCK_UPDATE_NS = 50.0;
  
    event field_started;
-@@ -1873,6 +1875,13 @@
+@@ -1926,6 +1928,13 @@
      $display("mbist: status %07h after %0d polls (t=%0t)", out[26:0], polls, $realtime);
      $display("FIGURE window_end_ns %0d", longint'($realtime));
      if (!out[0]) fail("MBIST never set DONE");
@@ -41,7 +41,7 @@
      if (out[1]) fail("MBIST RUNNING with DONE");
      if (out[26] || out[12:2] != 0) fail($sformatf("MBIST fails %03h, first at macro %0d address %0d",
                                                    out[12:2], out[25:22], out[21:13]));
-@@ -2047,16 +2056,31 @@
+@@ -2136,16 +2145,31 @@
  
    // Pixel-path reset through CONTROL in mid-field, after the solve
    task automatic pixel_reset_pulse(bit [31:0] control, real hold_ns);
@@ -74,7 +74,7 @@
      reg_write(REG_CONTROL, 32'h0);
      // First access after the release: a pixel table read
      reg_expect("degamma read after the pixel-path reset", 16'(BASE_DEGAMMA + 2 * PALETTE[6]),
-@@ -2135,6 +2159,27 @@
+@@ -2224,6 +2248,27 @@
      sweep_led_from = -1;
    endtask
  
@@ -102,7 +102,7 @@
    // Status of a sweep field, and the flags too unless they wait for the end of the sweep, read
    // once the field has started
    task automatic sweep_status(string tag, bit with_flags);
-@@ -2163,7 +2208,7 @@
+@@ -2252,7 +2297,7 @@
    task automatic pixel_reset_now();
      #(40 * vid_period);
      pmon.suspend();
@@ -111,7 +111,7 @@
      pix_held = 1;
      cur_ctx = null;
      sched.reset_pixel_path();
-@@ -2382,6 +2427,10 @@
+@@ -2471,6 +2516,10 @@
        end
        if (what == 1) spi_write_at(REG_CONTROL, 32'h3, t_pixel + (k - PIX_RESET_CYCLES) * clk_period);
        if (what == 1) begin
@@ -122,7 +122,7 @@
          delay_until(t_pixel - 4 * clk_period);
          pmon.suspend();
          delay_until(t_pixel + (k - 0.5) * clk_period);
-@@ -2402,29 +2451,35 @@
+@@ -2491,29 +2540,35 @@
    // ---- LED link
  
    // PIX_RESET in the k-th clk cycle after a VSYNC, against the first word of that field's LED
@@ -166,7 +166,7 @@
          if (lmon.trace)
            $display("led: sweep field with PIX_RESET in cycle %0d, VSYNC at t=%0t %s", k, t_vsync,
                     cur_ctx != null ? "taken" : "not taken");
-@@ -2667,7 +2722,7 @@
+@@ -2758,7 +2813,7 @@
      close_field(1'b0);
      pix_held = 1;
      solver_held = 1;
@@ -175,7 +175,7 @@
      sched.reset_pixel_path();
      sched.reset_solver($realtime);
      fmt_h_total = 176;
-@@ -2709,9 +2764,564 @@
+@@ -2801,9 +2856,564 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -740,7 +740,7 @@
  
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -2733,21 +3343,13 @@
+@@ -2827,21 +3437,13 @@
      fork
        video_loop();
      join_none

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-${BUILD:-build}/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-period=8.333
+period=${PERIOD_NS:-8.333}
 runs=("+test=workload" "+test=mbist" "+test=resets +verilator+rand+reset+2 +verilator+seed+7" "+test=spi"
       "+test=fields" "+test=fifo" "+test=overrun" "+test=startup" "+test=dim" "+test=solver" "+test=format"
       "+test=jtag")
@@ -41,7 +41,7 @@ mkdir -p "$build"
 
 # Build with a compile job for each thread
 jobs=${THREADS:-4}
-echo "bench: building in $build with $jobs jobs"
+echo "bench: building in $build with $jobs jobs, runs at a clk period of $period ns"
 rtl=$(ls ${src}rtl/*.sv | grep -v -e "${src}rtl/tcon_pkg.sv")
 rm -f "$build/obj/Vtcon_tb"
 verilator --cc --exe --main --timing -j "$jobs" --output-split 4000 --output-split-cfuncs 4000 --top-module tcon_tb \

@@ -56,14 +56,8 @@ module tcon_led_monitor (
     latch_claimed.push_back(1'b0);
   end
 
-  // Measure the clk period for the waits
-  realtime clk_period = 8.333;
-  realtime clk_last = -1;
-
-  always @(posedge clk) begin
-    if (clk_last >= 0) clk_period = $realtime - clk_last;
-    clk_last = $realtime;
-  end
+  // Period of clk, which the bench sets at time 0 and at each change of the clock
+  realtime clk_period = 0;
 
   // Windows not judged, each with its reason
   realtime ignore_from [$];

@@ -99,11 +99,21 @@ module tcon_tb;
   endfunction
 
   // Clocks
+  // Each half period of clk is taken to the 1 ps precision, as the simulator would, so that the
+  // LED monitor can be given the period that clk really runs at
+  function automatic realtime clk_half();
+    return $floor(clk_period / 2.0 * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic void set_clk_period(real period);
+    clk_period = period;
+    lmon.clk_period = 2.0 * clk_half();
+  endfunction
+
   initial begin
-    void'($value$plusargs("period_ns=%f", clk_period));
     #1.7;
     forever begin
-      #(clk_period / 2.0) clk = ~clk;
+      #(clk_half()) clk = ~clk;
     end
   end
 
@@ -623,7 +633,7 @@ module tcon_tb;
   bit [7:0] maybe_flags = 0;
   int led_checks_pending = 0;
   bit panel_resume_pending = 0;
-  realtime led_latency = 40 * 8.333;
+  realtime led_latency = -1;
 
   // Latest first bit of a transfer after its cause, in clk cycles
   // The causes are the bench's VSYNC edge for a field, the falling TCK edge in Update-DR for
@@ -648,6 +658,32 @@ module tcon_tb;
   // Field period in clk cycles of the present format
   function automatic real field_cycles();
     return fmt_lines * fmt_h_total * vid_period / clk_period;
+  endfunction
+
+  // VSYNC_TIMEOUT in units of 1024 clk cycles that outlasts one field of the present format by
+  // one to two units
+  function automatic int field_timeout();
+    return int'($ceil(field_cycles() / 1024.0)) + 1;
+  endfunction
+
+  // Line length and lines per field nearest to a field of the given clk cycles, with eight lines
+  // of blanking after the active ones and eight pixels of it after each active line
+  function automatic void format_for_cycles(real cycles);
+    real best;
+    real error;
+    int length;
+    best = -1;
+    for (int lines = fmt_lines; lines >= fmt_v_start + fmt_active + 8; lines--) begin
+      length = int'(cycles * clk_period / vid_period / lines);
+      if (length < fmt_h_start + 16 * zone_w_reg + 8) continue;
+      error = lines * length * vid_period / clk_period - cycles;
+      if (error < 0) error = -error;
+      if (best < 0 || error < best) begin
+        best = error;
+        fmt_lines = lines;
+        fmt_h_total = length;
+      end
+    end
   endfunction
 
   task automatic led_field_check(field_context ctx, realtime t_vs, realtime t_line);
@@ -686,7 +722,8 @@ module tcon_tb;
       led_latency = lmon.sample_time[start_plain] - t_vs;
       t_end = lmon.sample_time[start_plain + 511];
     end else begin
-      t_end = t_vs + led_latency + 511 * 8 * clk_period;
+      // Take the latency of the last lit field, or 40 clk cycles before one
+      t_end = t_vs + (led_latency < 0 ? 40 * clk_period : led_latency) + 511 * 8 * clk_period;
     end
     if (t_line < 0) begin
       // The latch line never came in this field
@@ -1146,7 +1183,7 @@ module tcon_tb;
 
   // Stop video after the present field and judge what is left
   task automatic end_run();
-    int waited;
+    realtime t_limit;
     stop_video();
     #(20 * fmt_h_total * vid_period);
     close_field(1'b0);
@@ -1157,11 +1194,8 @@ module tcon_tb;
       expect_video_loss_blank("blank transfer after video loss at the end of the run");
     end
 
-    waited = 0;
-    while ((led_checks_pending > 0 || lmon.pending > 0) && waited < 2000) begin
-      #(1000);
-      waited++;
-    end
+    t_limit = $realtime + 240000 * clk_period;
+    while ((led_checks_pending > 0 || lmon.pending > 0) && $realtime < t_limit) #(1000);
     if (led_checks_pending > 0 || lmon.pending > 0)
       fail($sformatf("%0d LED checks still waiting", led_checks_pending + lmon.pending));
     if (pmon.judging && pmon.expected.size() != 0)
@@ -1314,7 +1348,7 @@ module tcon_tb;
   task automatic test_fields();
     realtime t_timeout;
     small_format();
-    with_settings(20, 16'hFFFF, 64, 20);
+    with_settings(20, 16'hFFFF, 64, field_timeout());
     pictures = '{101};
     bring_up();
     wait_fields(4);
@@ -1399,10 +1433,10 @@ module tcon_tb;
     #(((fmt_v_start + 32) * fmt_h_total + 30) * vid_period);
     pmon.suspend();
     normal_period = clk_period;
-    clk_period = 4.0 * normal_period;
+    set_clk_period(4.0 * normal_period);
     $display("fifo: clk slowed to %0.3f ns for three lines below the grid (t=%0t)", clk_period, $realtime);
     #(3 * fmt_h_total * vid_period);
-    clk_period = normal_period;
+    set_clk_period(normal_period);
 
     // Flag set, cleared by writing 1 to it alone
     #(200 * clk_period);
@@ -1446,20 +1480,19 @@ module tcon_tb;
 
     // Fields 85 cycles over the least period
     stop_video();
-    fmt_h_total = 163;
-    fmt_lines = 71;
-    $display("overrun: field now %0.0f cycles", field_cycles());
+    format_for_cycles(MIN_FIELD_CYCLES + 85);
+    $display("overrun: field now %0.0f cycles, %0d lines of %0d", field_cycles(), fmt_lines, fmt_h_total);
     video_on = 1;
     wait_fields(6);
     check_status("overrun, short fields");
     check_flags("overrun, short fields");
     report_progress("overrun, short fields");
 
-    // A VSYNC in the middle of a solve is early and ignored
+    // A VSYNC 5,632 cycles into the field, in the middle of a solve, is early and ignored
     stop_video();
     fmt_h_total = 160;
     fmt_lines = 73;
-    fmt_early_vsync = 22 * fmt_h_total;
+    fmt_early_vsync = int'(5632 * clk_period / vid_period);
     video_on = 1;
     wait_fields(1);
     #(30 * fmt_h_total * vid_period);
@@ -1812,6 +1845,9 @@ module tcon_tb;
     report_progress("spi, collisions");
   endtask
 
+  // Least MBIST run from Update-DR, in clk cycles (specification, Test)
+  localparam int MBIST_RUN_CYCLES = 5136;
+
   task automatic test_mbist();
     bit [3:0] captured;
     bit [63:0] out;
@@ -1819,6 +1855,11 @@ module tcon_tb;
     bit [31:0] back [$];
     bit [31:0] words [$];
     realtime t_start;
+    realtime t_run_end;
+    realtime t_read;
+    realtime read_length;
+    bit palette_later;
+    bit id_later;
     int polls;
     small_format();
     with_settings(0, 16'hFFFF, 0, 1000);
@@ -1848,17 +1889,29 @@ module tcon_tb;
     join_none
 
     // During the run: status, table access blocked, panel quiet
+    t_run_end = t_start + MBIST_RUN_CYCLES * clk_period;
     #(3000);
+    t_read = $realtime;
     reg_read(REG_STATUS, value);
+    read_length = $realtime - t_read;
     if (!value[4]) fail("STATUS.MBIST_ACTIVE low during the run");
     check_equal("STATUS valid bits during MBIST", value[13:5], 0);
     words = '{32'hFFFF_FFFF, 32'hFFFF};
     spi_write(16'(BASE_DEGAMMA + 2 * 200), words);
     spi_read(16'(BASE_DEGAMMA + 2 * 200), 2, back);
     check_equal("table read during MBIST", {back[1], back[0]}, 0);
-    spi_read(16'(BASE_DEGAMMA + 2 * PALETTE[4]), 1, back);
-    check_equal("table read during MBIST", back[0], 0);
-    reg_expect("ID during MBIST", REG_ID, CHIP_ID);
+
+    // Leave the last two reads to a third run if this one ends before them
+    // Five SPI transfers outlast the run at clocks above about 125 MHz.
+    palette_later = $realtime + read_length > t_run_end;
+    if (!palette_later) begin
+      spi_read(16'(BASE_DEGAMMA + 2 * PALETTE[4]), 1, back);
+      check_equal("table read during MBIST", back[0], 0);
+    end
+    id_later = palette_later || $realtime + read_length > t_run_end;
+    if (!id_later) reg_expect("ID during MBIST", REG_ID, CHIP_ID);
+    if ($realtime > t_run_end)
+      fail($sformatf("accesses during MBIST ended %0.1f ns after the run", $realtime - t_run_end));
     if (pnl_de !== 1'b0) fail("pnl_de high during MBIST");
 
     // Poll the status until done
@@ -1892,16 +1945,52 @@ module tcon_tb;
       blank_check("blank transfer at the second MBIST start", t_start,
                   t_start + MBIST_START_CYCLES * clk_period, lmon.link_epoch);
     join_none
-    #(12000);
+    #(1440 * clk_period);
     tap_reset_trst();
     tap_idle(1);
-    #(20000);
+    #(2400 * clk_period);
     tap_ir(4'b1001, captured);
     tap_dr(27, 64'h0, out);
     $display("mbist: status %07h after TRST in mid-run (t=%0t)", out[26:0], $realtime);
     if (!out[0] || out[1]) fail("MBIST not stopped with DONE after TRST");
     if (out[26]) fail("MBIST reports a fail after a stop");
     reg_expect("CONTROL after the stopped run", REG_CONTROL, 32'h3, 32'h3);
+
+    // A third run for the reads that the first one ended too soon for
+    if (id_later) begin
+      if (palette_later) $display("mbist: table read and ID read moved to a third run, since the first one ends before them");
+      else $display("mbist: ID read moved to a third run, since the first one ends before them");
+      tap_ir(4'b1000, captured);
+      tap_dr(2, 64'h1, out);
+      t_start = $realtime - TCK_UPDATE_NS;
+      t_run_end = t_start + MBIST_RUN_CYCLES * clk_period;
+      led_checks_pending++;
+      fork
+        blank_check("blank transfer at the third MBIST start", t_start,
+                    t_start + MBIST_START_CYCLES * clk_period, lmon.link_epoch);
+      join_none
+      #(3000);
+      if (palette_later) begin
+        spi_read(16'(BASE_DEGAMMA + 2 * PALETTE[4]), 1, back);
+        check_equal("table read during MBIST", back[0], 0);
+      end
+      reg_expect("ID during MBIST", REG_ID, CHIP_ID);
+      if ($realtime > t_run_end)
+        fail($sformatf("accesses during the third MBIST run ended %0.1f ns after it", $realtime - t_run_end));
+      if (pnl_de !== 1'b0) fail("pnl_de high during MBIST");
+      tap_ir(4'b1001, captured);
+      polls = 0;
+      do begin
+        #(5000);
+        tap_dr(27, 64'h0, out);
+        polls++;
+        if (pnl_de !== 1'b0) fail("pnl_de high during MBIST");
+      end while (!out[0] && polls < 100);
+      $display("mbist: status %07h after %0d polls of the third run (t=%0t)", out[26:0], polls, $realtime);
+      if (!out[0]) fail("MBIST never set DONE in the third run");
+      if (out[26] || out[12:2] != 0) fail($sformatf("MBIST fails %03h in the third run", out[12:2]));
+      reg_expect("CONTROL after the third run", REG_CONTROL, 32'h3, 32'h3);
+    end
   endtask
 
   task automatic test_jtag();
@@ -2560,6 +2649,7 @@ module tcon_tb;
     bit [31:0] words [$];
     bit [31:0] value;
     int count;
+    int last;
     small_format();
     with_settings(0, 16'hFFFF, 0, 1000);
     pictures = '{101};
@@ -2661,7 +2751,8 @@ module tcon_tb;
     report_progress("resets, after both");
 
     // Sweep fields with the solver held. The pixel-FIFO word of the line's first pixel is written
-    // and read within 12 cycles, and its panel-FIFO word from cycle 20 to 48.
+    // and read within 12 cycles, and its panel-FIFO word lives from cycle 20 to its read on
+    // vid_clk, 28 vid_clk cycles after the input. The sweep ends 30 vid_clk cycles after the pixel.
     stop_video();
     pmon.suspend();
     close_field(1'b0);
@@ -2675,8 +2766,9 @@ module tcon_tb;
     fmt_active = SWEEP_LINE - 1;
     sweep_release();
     count = sweep_points;
+    last = int'(30 * vid_period / clk_period);
     for (int what = 0; what < 2; what++)
-      for (int k = -2; k <= 48; k++)
+      for (int k = -2; k <= last; k++)
         if (k <= 12 || k >= 20) pixel_sweep_field(what, k);
     pixel_sweep_field(-1, 0);
     reg_read(REG_FLAGS, value);
@@ -2728,6 +2820,8 @@ module tcon_tb;
     sched = new(model);
     pmon.model = model;
     cur_ctx = null;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    set_clk_period(clk_period);
     $display("bench: test %s, clk period %0.3f ns", test_name, clk_period);
     model_selftest();
     fork
