@@ -695,10 +695,10 @@ count pixels, lines or values.
 
 **LED link.** The link has no divider setting, so its bit rate follows the core clock. At 150 MHz
 the lead of ``led_data`` and ``led_latch`` ahead of the rising ``led_clk`` is shorter than the
-board's part of the LED budget in the Port timing table, so that budget holds at 120 MHz only. The
-150 MHz grade therefore needs LED drivers that take its faster bit rate and a board part of the
-budget shorter than that lead, or else a lower link rate, which the RTL cannot give without a
-change.
+board's part of the LED budget in the Port timing table, so that budget holds at 120 MHz only
+with this RTL. The plan of the grade (specification, section 150 MHz grade) launches the data
+and latch one cycle earlier, which keeps core/8 and the 30 ns, and asks the LED drivers for a
+hold time under 20 ns.
 
 
 Table windows

@@ -945,7 +945,7 @@ table access, and the LED link drops any transfer and sends one blank frame, lat
      - Start. MBIST_ACTIVE and the reset request rise.
    * - 4 idle
      - A_BIST_EN rises
-   * - 2 idle
+   * - 3 idle
      - The 5,120 March C- accesses begin, one a cycle
    * - 1 idle after the last access
      - A_BIST_EN falls
