@@ -376,6 +376,14 @@ beside this table.
      - 0
      - 0 (router and DRC deck)
      - as run 33
+   * - 45
+     - analysis of release 1.2's routed ECO layout at 6.667 ns (run 40's parasitics), not a layout
+     - -1.923 (6.667 ns, LED outputs); 170 endpoints in each of func, mbist and tap
+     - -22.37
+     - +0.392 / +0.134
+     - not run
+     - not run
+     - 733,239
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -390,7 +398,8 @@ fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean
 "Run 31: spare cells, a placed trial", "Run 32: pixel-reset blank in metal, a trial on run 31" and
 "Runs 33 to 35: the spare-cell base and the ECO, signed off" and "Runs 36 to 38: release 1.2 from a
 clean checkout, and the release runs" and "Runs 39 to 42: release 1.2 from a clean checkout, and
-its two release runs".
+its two release runs", "Runs 43 and 44: the testbenches at any core clock", which are simulation runs
+and have no row, and "Run 45: release 1.2's layout at the 150 MHz grade".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its ``tcon`` rows were last written by run 33 on release 1.2's base layout, and its
