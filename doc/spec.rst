@@ -1427,7 +1427,8 @@ SRAM clock lead
 ---------------
 
 A read path is the macro's clock to DOUT (5.60 ns for the 256x48 at slow as timed, with the 5%
-derate and the slew of its clock, and 6.66 to 6.85 ns for the 512-word macros) and a capture flop beside the pins. At 6.667 ns, less 0.25 ns of
+derate and the slew of its clock, and 6.66 to 6.85 ns for the 512-word macros) and a capture flop
+beside the pins. At 6.667 ns, less 0.25 ns of
 uncertainty and about 0.34 ns of setup, only the lead of the macro clock over its read flops is
 left for wire and skew. Today's leads are 0.46 to 0.95 ns, so 7 of the 11 macros miss.
 
@@ -1538,9 +1539,10 @@ any lead closes their reads.
 
 A whole level of the register tree is a step of about 0.8 ns (run 15 took coef_ram0 from 0.46 to
 1.3 ns), wider than every window but field_ram's, recip_ram's and panel_ram's, and the leads moved
-by up to 0.25 ns from the placement estimate to the routed chip. The tree therefore takes the
-macro clocks from the level below their target, and a scripted stage on the routed database trims
-each macro's clock branch with delay cells, in steps well under 0.045 ns, before the ECO stage.
+by up to 0.25 ns from the placement estimate to the routed chip. The tree therefore takes each
+macro clock from a level that arrives earlier than its target, and a scripted stage on the routed
+database adds delay cells to that branch, in steps well under 0.045 ns, until the shift sits in
+its window, before the ECO stage.
 Read hold at fast loses the shift at fast and keeps more than 1.4 ns for any shift under 0.35 ns.
 Input hold at the macros gains it.
 
