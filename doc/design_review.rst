@@ -310,8 +310,8 @@ that the grade's own layout will make.
        ns and is 17 times iter_ram0's 0.045 ns window; the leads moved by 0.25 ns from
        placement to route
      - high
-     - The tree takes the level below the target, and a scripted stage on the routed database
-       trims each macro branch with delay cells in steps under 0.045 ns
+     - Each macro clock comes from a tree level earlier than its target, and a scripted stage on
+       the routed database delays its branch into the window in steps under 0.045 ns
      - tcon150 sign-off timing, slow; hold at fast
    * - G-3
      - The macros' own least period and pulse widths were not checked, with clock to DOUT at 94
