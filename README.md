@@ -17,6 +17,18 @@ between them, and the SPI receive fence (grey) in the north channel.
 
 ## Status
 
+**Release 1.2's layout is unchanged, and its testbench now runs at any core clock from 120 to
+150 MHz** (commit 41c30f4, the testbench; `make test PERIOD_NS=6.667`). Every time-out, window,
+wait and tolerance of the testbench follows the period it is given, and its 12 runs and the ECO's
+`+test=jtag +then=pixblank` pass at 8.333, 7.407 and 6.667 ns, as do MBIST through the TAP, scan
+shift and the reset bench on release 1.2's routed ECO netlist (`runs/run43-bench-any-clock.rst`).
+With that testbench, `make signoff` in a clean clone at commit 31ff592 (run 46) ended in
+**SIGNOFF PASS** for `tcon` (29 checks) and `tcon_eco` (30 checks) on layouts whose DEF and
+netlists are byte for byte release 1.2's, and no sign-off figure moved
+(`runs/run46-signoff-new-bench.rst`). The 150 MHz grade is planned and not built: release 1.2's
+layout timed at 6.667 ns misses setup on 170 endpoints (run 45), and the plan, with its review,
+is in the specification, section 150 MHz grade, and the design review.
+
 **Release 1.2 is commit 08bfec7, and it is signed off.** `make signoff` from a fresh
 clone of it, with an empty build folder of its own (run 39), built the base and the ECO and ended
 in **SIGNOFF PASS** for both configurations: the base as `tcon` (29 checks passed) and the ECO as
@@ -26,8 +38,9 @@ bad-input case failed as it must (16 of 16 and 19 of 19). `signoff run --release
 **SIGNOFF PASS** for the ECO (run 40, 31 checks passed) and for the base (run 42, 30 passed), after the out-of-memory
 handler had stopped the base's first release run (run 41)
 (`runs/run39-release.rst`). The routed DEF and netlists of run 39 are byte for byte those of the
-main build, in which the release runs ran. Commits after 08bfec7 change only this README, the run
-records and the integration notes.
+main build, in which the release runs ran. Commits after 08bfec7 change no RTL, constraint or
+layout setting: they bring the testbench at any clock, the gate-level benches' `--period`, the
+timing analysis of run 45 and the documents.
 
 Release 1.2 changes three things from release 1.1. The RTL, the constraints and the floorplan are
 release 1.1's.
@@ -77,7 +90,7 @@ Release 1.1 is commit d23834d (runs 29 and 30, SIGNOFF PASS) and release 1.0 com
   +0.943 ns of hold at fast (`runs/run21-panel-path.rst`, `runs/run26-tdo-load.rst`).
 
 The figures below come from the whole sign-off of run 33 (base) and runs 34 and 35 (ECO) in the
-main build, which run 39 from a clean checkout gave again (its record checks held every recorded
+main build, which runs 39 and 46 from clean checkouts gave again (their record checks held every recorded
 figure to them), and from the own checks of run 39, unless a row names another source.
 
 The solver has N = 2 MAC lanes, chosen in release 1.0 by the size rule (36,636 logic cells against
@@ -104,12 +117,12 @@ such rule. Where the base and the ECO differ, the table gives the ECO first.
 | Scan chains | 8, lengths within 2% | 704 to 705 (0.14%), 5,637 flops with 84 spare flops, 17 lockup latches; every chain shifts through, and TDO stays at high impedance | floorplan check and scan shift simulation |
 | Hold buffers | < 8% of standard-cell area | 0.75% | hold-buffer check |
 | SRAM clock lead (plan) | about 0.5 ns | 0.590 ns or more to the earliest capture flop, on all 11 macros | SRAM clock check |
-| MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported; TDO judged in every TAP state | MBIST simulation |
+| MBIST through the TAP on the routed netlist | March C- passes on all 11 macros | pass, DONE 46.7 us after START; each macro's stuck cell is reported; TDO judged in every TAP state; also at a 6.667 and 7.407 ns clk on the ECO's routed netlist (DONE 40.1 us, run 44) | MBIST simulation |
 | TDO in every TAP state | high impedance outside Shift-IR and Shift-DR | as specified in the RTL testbench and the gate-level TAP, reset and scan runs | testbench +test=jtag, own simulations |
 | LEDs on a rise of PIX_RESET (ECO) | blank latched within one LED frame, once, lit again after the restart | as specified on the patched RTL and on the ECO's synthesized and routed netlists, each from four initial states (runs 39 and 40) | testbench +test=jtag +then=pixblank, sign-off bench and gatesim checks of `tcon_eco` |
 | Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,577 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 on each; 58 to 80 s for the 12 runs on a loaded machine; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20, on the base RTL and on the patched RTL | sign-off bench, coverage and mutants checks |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 on each, and at 7.407 and 6.667 ns on the RTL and the patched RTL (run 43); 58 to 80 s for the 12 runs on a loaded machine; 98.8% lines, 97.9% branches; 27 of 30 and 18 of 20, on the base RTL and on the patched RTL | sign-off bench, coverage and mutants checks |
 | Equivalence | proved | each netlist proved equal to its synthesis and RTL (the ECO's to the patched RTL's); the placed netlist with scan is proved through the synthesized netlist | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
 | DRC, LVS | no marker | 0 markers with the kit's extra rules and density on both layouts; LVS 28 of 28 | sign-off drc and lvs checks |
 
@@ -178,8 +191,21 @@ Limits of what was run, and known weaknesses:
   about 25 GB with its DRC and testbench builds. With more sign-off runs beside it on a 48 GB
   machine, the out-of-memory handler stopped a run twice (runs 36 and 41); the runs that
   followed were started again and passed.
+* `make gds` finishes the base's GDS again (seal ring and fill, about 40 minutes) on every call,
+  since that step has no inputs hash; the layout stages before it and the ECO's layout do.
 * The release run leaves out the kit's extra DRC rules, as the sign-off does for a release of over
   10,000 cells; the whole run of `make signoff` ran them, with no marker.
+* The 150 MHz grade is planned, not built (specification, section 150 MHz grade). Release 1.2's
+  layout at 6.667 ns misses setup on 170 endpoints (run 45), and with this RTL the LED outputs
+  lead `led_clk` by 26.67 ns against the 30 ns budget. The timing of run 45 uses the parasitics
+  of the ECO's sign-off; the layout flow's own extraction gives -2.226 ns and 214 misses instead,
+  a gap that was not looked into.
+* At a clk above about 125 MHz the five SPI accesses that `+test=mbist` makes during a run
+  outlast it, so the last one or two move to a third MBIST run. The MBIST power window still
+  ends at the first poll that sees DONE, so at 7.407 ns it holds 4.5 us of idle after the run.
+  A probe that opened the tables to the host during MBIST survived at 8.333 and 6.667 ns; it is
+  argued equivalent, since the bus answers a table access with zero while MBIST runs, not proved.
+  The scan bench runs on the tester clock and reads no core period.
 * The clock-tree slew script of the plan applies only where the constraints limit clock-path
   slew. They do not, so the own check only confirms that no constraints file does.
 * The SRAM clock check fails a macro only when it is clocked after its capture flops; the
@@ -209,7 +235,11 @@ with `THREADS=6` at commit bf03efe, while four sign-off runs shared the machine.
 testbench build on one core took all of that time, so CI is over its 20-minute aim on a shared
 machine. It was not timed alone.
 `make test` runs the testbench alone (12 runs, 35 to 80 s depending on the machine's load, after
-a build of about a minute).
+a build of two to three minutes). `make test PERIOD_NS=6.667` runs it at another core clock
+period, which every time and setting of the testbench follows, and `scripts/bench_faults.sh`
+plants five faults in a copy of the RTL that the testbench must catch at 6.667 ns. The
+gate-level scripts take `--period` as well. `make grade-timing` times the ECO's routed layout at
+6.667 ns, the 150 MHz grade's clock, after `make signoff` has extracted it.
 
 `make gds` builds the base layout from a clean checkout to the GDS in about 25 minutes on 8
 cores, most of it in the metal fill. `make eco-layout` then makes the ECO on it and finishes its
