@@ -61,5 +61,5 @@ buffers, SRAM clocks, routing layers, TopMetal2 spacing, the clock slew rule and
 with the gate-level benches at their default 8.333 ns.
 
 The ECO's workload run, its own checks and the bad-input cases of both layouts run after the
-whole sign-offs. This record was written at 04:30 UTC, while the ECO's workload run was still
+whole sign-offs. This record was written at 04:25 UTC, while the ECO's workload run was still
 going, and it gives only what had ended by then.
