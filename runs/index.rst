@@ -384,6 +384,14 @@ beside this table.
      - not run
      - not run
      - 733,239
+   * - 46
+     - make signoff from a clean clone with the testbench at any clock: SIGNOFF PASS, tcon and tcon_eco
+     - +0.265 / +0.264 (sign-off)
+     - 0
+     - +0.136 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
+     - as run 33
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -399,7 +407,8 @@ fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean
 "Runs 33 to 35: the spare-cell base and the ECO, signed off" and "Runs 36 to 38: release 1.2 from a
 clean checkout, and the release runs" and "Runs 39 to 42: release 1.2 from a clean checkout, and
 its two release runs", "Runs 43 and 44: the testbenches at any core clock", which are simulation runs
-and have no row, and "Run 45: release 1.2's layout at the 150 MHz grade".
+and have no row, "Run 45: release 1.2's layout at the 150 MHz grade" and "Run 46: release 1.2
+signed off again with the testbench at any clock".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its ``tcon`` rows were last written by run 33 on release 1.2's base layout, and its

@@ -60,6 +60,11 @@ checks passed 10 of 10: scan shift, MBIST through the TAP, the reset bench, floo
 buffers, SRAM clocks, routing layers, TopMetal2 spacing, the clock slew rule and the IR script,
 with the gate-level benches at their default 8.333 ns.
 
-The ECO's workload run, its own checks and the bad-input cases of both layouts run after the
-whole sign-offs. This record was written at 04:25 UTC, while the ECO's workload run was still
-going, and it gives only what had ended by then.
+The ECO's functional workload run also read 45.574 mW. Its own checks passed 11 of 11, the mask
+check among them: MBIST through the TAP passed 14 of 14 on the routed netlist with DONE 46.7 us
+after START, all 8 scan chains shifted through, and the IR script read 0.4729% on VDD at 1.25
+times the MBIST power (94.75 mW), against 2%.
+
+The bad-input cases then failed as they must: 19 of 19 on the base in 279 s and 22 of 22 on the
+ECO in 376 s, the three new cases at a 6.667 ns clk among them. ``make signoff`` ended with exit
+0 at 04:49, after 248 minutes.

@@ -24,9 +24,9 @@ wait and tolerance of the testbench follows the period it is given, and its 12 r
 shift and the reset bench on release 1.2's routed ECO netlist (`runs/run43-bench-any-clock.rst`).
 With that testbench, `make signoff` in a clean clone at commit 31ff592 (run 46) ended in
 **SIGNOFF PASS** for `tcon` (29 checks) and `tcon_eco` (30 checks) on layouts whose DEF and
-netlists are byte for byte release 1.2's, and no sign-off figure moved. The base's own checks
-passed 10 of 10; the ECO's own checks and the bad-input cases of run 46 had not ended when this
-README was written (`runs/run46-signoff-new-bench.rst`), and those of run 39 stand for them. The 150 MHz grade is planned and not built: release 1.2's
+netlists are byte for byte release 1.2's, and no sign-off figure moved. The own checks passed
+10 of 10 on the base and 11 of 11 on the ECO, and every bad-input case failed as it must (19 of
+19 and 22 of 22; `runs/run46-signoff-new-bench.rst`). The 150 MHz grade is planned and not built: release 1.2's
 layout timed at 6.667 ns misses setup on 170 endpoints (run 45), and the plan, with its review,
 is in the specification, section 150 MHz grade, and the design review.
 
