@@ -93,7 +93,7 @@
       "+test=dim",
       "+test=solver",
       "+test=format",
-      "+test=jtag"
+      "+test=jtag +then=pixblank"
     ]
   },
   "spec": "doc/spec.rst",

@@ -419,6 +419,7 @@ module tcon_core
     .latch_line       (latch_line),
     .vsync_timeout    (vsync_timeout),
     .field_resync     (field_resync),
+    .pix_reset        (pix_reset),
     .mbist_start_pulse(mbist_start_pulse),
     .px_valid         (px_valid),
     .px_code          (px_code),

@@ -137,11 +137,14 @@ module video_tb;
     .clk(clk), .pix_rst_n(pix_rst_n), .rd_valid(word_valid), .rd_data(word)
   );
 
+  // Hold pix_reset low here, because the LED receiver below clears its bits at each request and
+  // would count the last bit of a transfer that the blank cuts. The chip testbench judges that blank.
   frame_ctrl u_frame_ctrl (
     .clk(clk), .core_rst_n(core_rst_n), .pix_rst_n(pix_rst_n), .solver_rst_n(1'b1),
     .word_valid(word_valid), .word(word),
     .zone_w_cfg(zone_w_cfg), .zone_h_cfg(zone_h_cfg), .latch_line(latch_line),
-    .vsync_timeout(vsync_timeout), .field_resync(field_resync), .mbist_start_pulse(mbist_start_pulse),
+    .vsync_timeout(vsync_timeout), .field_resync(field_resync), .pix_reset(1'b0),
+    .mbist_start_pulse(mbist_start_pulse),
     .px_valid(px_valid), .px_code(px_code), .px_colour(px_colour), .px_parity(px_parity),
     .px_in_grid(px_in_grid), .px_zc(px_zc), .px_ux(px_ux), .px_zr(px_zr), .px_uy(px_uy),
     .px_line_first(px_line_first), .px_line_last(px_line_last), .field_start(field_start),
