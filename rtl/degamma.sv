@@ -19,6 +19,8 @@ module degamma
   input  logic [2:0]  px_zr,
   input  logic [6:0]  px_uy,
   input  logic        px_line_last,
+  input  logic        px_zone_last,
+  input  logic        px_row_last,
 
   // Linear pixel stream, three cycles after px_valid
   output logic        dg_valid,
@@ -31,6 +33,8 @@ module degamma
   output logic [2:0]  dg_zr,
   output logic [6:0]  dg_uy,
   output logic        dg_line_last,
+  output logic        dg_zone_last,
+  output logic        dg_row_last,
 
   // Host table bus
   input  logic        host_req,
@@ -46,7 +50,7 @@ module degamma
   output logic        bist_err
 );
 
-  localparam int SIDE = 2 + 1 + 1 + 4 + 7 + 3 + 7 + 1;
+  localparam int SIDE = 2 + 1 + 1 + 4 + 7 + 3 + 7 + 1 + 1 + 1;
 
   logic            pixel_read;
   logic            host_go;
@@ -112,9 +116,11 @@ module degamma
   end
 
   always_ff @(posedge clk) begin
-    side_pipe[0] <= {px_colour, px_parity, px_in_grid, px_zc, px_ux, px_zr, px_uy, px_line_last};
+    side_pipe[0] <= {px_colour, px_parity, px_in_grid, px_zc, px_ux, px_zr, px_uy, px_line_last,
+                     px_zone_last, px_row_last};
     side_pipe[1] <= side_pipe[0];
-    {dg_colour, dg_parity, dg_in_grid, dg_zc, dg_ux, dg_zr, dg_uy, dg_line_last} <= side_pipe[1];
+    {dg_colour, dg_parity, dg_in_grid, dg_zc, dg_ux, dg_zr, dg_uy, dg_line_last, dg_zone_last,
+     dg_row_last} <= side_pipe[1];
   end
 
   // Select the field colour's linear value

@@ -31,12 +31,13 @@ module frame_ctrl (
   output logic [6:0]  px_uy,
   output logic        px_line_first,
   output logic        px_line_last,
+  output logic        px_zone_last,
+  output logic        px_row_last,
   output logic        field_start,
   output logic        line_end,
   output logic [2:0]  next_line_zr,
   output logic [6:0]  next_line_uy,
   output logic        next_line_in_grid,
-  output logic [6:0]  zone_w,
   output logic [6:0]  zone_h,
   output logic        field_valid_cur,
 
@@ -85,6 +86,7 @@ module frame_ctrl (
   logic        accept;
   logic [1:0]  field;
   logic        parity;
+  logic [6:0]  zone_w;
   logic [1:0]  new_field;
   logic        new_parity;
   logic [1:0]  solve_colour_new;
@@ -113,6 +115,10 @@ module frame_ctrl (
   logic        watchdog_fire;
   logic [7:0]  stats_valid_padded;
   logic [3:0]  field_valid_padded;
+  logic        solve_wait;
+  logic        field_complete;
+  logic        stats_ready;
+  logic        stats_ready_new;
 
   // Decode the FIFO word
   assign is_event = word_valid && word[26];
@@ -230,6 +236,8 @@ module frame_ctrl (
       px_uy <= '0;
       px_line_first <= 1'b0;
       px_line_last <= 1'b0;
+      px_zone_last <= 1'b0;
+      px_row_last <= 1'b0;
       field_start <= 1'b0;
       line_end <= 1'b0;
     end else begin
@@ -249,6 +257,8 @@ module frame_ctrl (
         px_uy <= line_uy;
         px_line_first <= word_first;
         px_line_last <= word_last;
+        px_zone_last <= column_wrap;
+        px_row_last <= row_wrap;
       end
     end
   end
@@ -339,9 +349,18 @@ module frame_ctrl (
   assign stats_valid_padded = {2'b00, stats_valid};
   assign field_valid_padded = {1'b0, field_valid};
 
+  // Request the solve once the previous field's statistics are written
+  // A VSYNC soon after the last pixel is accepted while the statistics of zone row 7 are still in
+  // the pipeline, so a complete field whose STATS_VALID bit is not yet set waits for it. A field
+  // that ended short of zone row 8 never sets the bit and is not solved.
+  assign field_complete = started && line_zr[3];
+  assign stats_ready_new = stats_valid_padded[3 * solve_ram_new + solve_colour_new];
+  assign stats_ready = stats_valid_padded[3 * solve_stats_ram + solve_colour];
+
   always_ff @(posedge clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       solve_req <= 1'b0;
+      solve_wait <= 1'b0;
       solve_colour <= '0;
       solve_stats_ram <= 1'b0;
       led_send <= 1'b0;
@@ -349,7 +368,12 @@ module frame_ctrl (
       led_send_zeros <= 1'b0;
       field_valid_cur <= 1'b0;
     end else begin
-      solve_req <= accept && stats_valid_padded[3 * solve_ram_new + solve_colour_new];
+      solve_req <= accept ? stats_ready_new : solve_wait && stats_ready && !mbist_start_pulse;
+      if (accept) begin
+        solve_wait <= field_complete && !stats_ready_new;
+      end else if (stats_ready || mbist_start_pulse) begin
+        solve_wait <= 1'b0;
+      end
       led_send <= accept;
       if (accept) begin
         solve_colour <= solve_colour_new;

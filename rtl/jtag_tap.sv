@@ -90,19 +90,25 @@ module jtag_tap (
     end
   end
 
-  // Instruction register
+  // Shift the instruction register
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       ir_shift <= IR_IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_IDCODE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {jtag_tdi, ir_shift[3:1]};
+    end
+  end
+
+  // Latch the instruction on the falling edge in Update-IR, as IEEE 1149.1 requires
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
       instruction <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= IR_IDCODE;
-        SHIFT_IR:         ir_shift <= {jtag_tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default: ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -165,7 +171,11 @@ module jtag_tap (
   // Clear the core-side bits by rst_n too, outside test mode
   assign core_rst_n = jtag_trst_n && (rst_n || test_mode);
 
-  always_ff @(posedge jtag_tck or negedge core_rst_n) begin
+  // Update scan_mode and the MBIST requests on the falling edge in the update states
+  // TCK may stop low in Update-IR or Update-DR, so the update must not wait for the edge that
+  // leaves the state. Each request lasts one TCK period, from this edge to the next falling one,
+  // for the crossing into clk.
+  always_ff @(negedge jtag_tck or negedge core_rst_n) begin
     if (!core_rst_n) begin
       scan_mode <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -175,8 +185,7 @@ module jtag_tap (
     end
   end
 
-  // Hold start and stop for one TCK period after Update-DR
-  always_ff @(posedge jtag_tck or negedge core_rst_n) begin
+  always_ff @(negedge jtag_tck or negedge core_rst_n) begin
     if (!core_rst_n) begin
       start_pulse <= 1'b0;
     end else begin
@@ -184,7 +193,7 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       stop_pulse <= 1'b0;
     end else begin

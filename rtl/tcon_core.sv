@@ -146,12 +146,13 @@ module tcon_core
   logic [6:0]  px_uy;
   logic        px_line_first;
   logic        px_line_last;
+  logic        px_zone_last;
+  logic        px_row_last;
   logic        field_start;
   logic        line_end;
   logic [2:0]  next_line_zr;
   logic [6:0]  next_line_uy;
   logic        next_line_in_grid;
-  logic [6:0]  zone_w;
   logic [6:0]  zone_h;
   logic        field_valid_cur;
 
@@ -166,6 +167,8 @@ module tcon_core
   logic [2:0]  dg_zr;
   logic [6:0]  dg_uy;
   logic        dg_line_last;
+  logic        dg_zone_last;
+  logic        dg_row_last;
   logic        bl_valid;
   logic [15:0] bl_value;
   logic        out_valid;
@@ -432,12 +435,13 @@ module tcon_core
     .px_uy            (px_uy),
     .px_line_first    (px_line_first),
     .px_line_last     (px_line_last),
+    .px_zone_last     (px_zone_last),
+    .px_row_last      (px_row_last),
     .field_start      (field_start),
     .line_end         (line_end),
     .next_line_zr     (next_line_zr),
     .next_line_uy     (next_line_uy),
     .next_line_in_grid(next_line_in_grid),
-    .zone_w           (zone_w),
     .zone_h           (zone_h),
     .field_valid_cur  (field_valid_cur),
     .stats_done       (stats_done),
@@ -481,6 +485,8 @@ module tcon_core
     .px_zr        (px_zr),
     .px_uy        (px_uy),
     .px_line_last (px_line_last),
+    .px_zone_last (px_zone_last),
+    .px_row_last  (px_row_last),
     .dg_valid     (dg_valid),
     .dg_lin       (dg_lin),
     .dg_colour    (dg_colour),
@@ -491,6 +497,8 @@ module tcon_core
     .dg_zr        (dg_zr),
     .dg_uy        (dg_uy),
     .dg_line_last (dg_line_last),
+    .dg_zone_last (dg_zone_last),
+    .dg_row_last  (dg_row_last),
     .host_req     (host_req),
     .host_table   (host_table),
     .host_we      (host_we),
@@ -517,8 +525,8 @@ module tcon_core
     .dg_zr            (dg_zr),
     .dg_uy            (dg_uy),
     .dg_line_last     (dg_line_last),
-    .zone_w           (zone_w),
-    .zone_h           (zone_h),
+    .dg_zone_last     (dg_zone_last),
+    .dg_row_last      (dg_row_last),
     .mean_mul         (mean_mul),
     .stats_done       (stats_done),
     .stats_done_ram   (stats_done_ram),

@@ -19,10 +19,10 @@ module zone_stats
   input  logic [2:0]  dg_zr,
   input  logic [6:0]  dg_uy,
   input  logic        dg_line_last,
+  input  logic        dg_zone_last,
+  input  logic        dg_row_last,
 
   // Configuration
-  input  logic [6:0]  zone_w,
-  input  logic [6:0]  zone_h,
   input  logic [15:0] mean_mul,
 
   // Collection status to frame_ctrl
@@ -127,7 +127,7 @@ module zone_stats
   assign seg_start = dg_ux == 7'd0;
   assign seg_sum_next = (seg_start ? 23'd0 : seg_sum) + 23'(dg_lin);
   assign seg_max_next = (seg_start || dg_lin > seg_max) ? dg_lin : seg_max;
-  assign seg_end = pixel_in && ({1'b0, dg_ux} + 8'd1 >= {1'b0, zone_w} || dg_line_last);
+  assign seg_end = pixel_in && (dg_zone_last || dg_line_last);
 
   always_ff @(posedge clk) begin
     if (pixel_in) begin
@@ -143,7 +143,7 @@ module zone_stats
   assign new_segment.colour = dg_colour;
   assign new_segment.parity = dg_parity;
   assign new_segment.first = dg_uy == 7'd0;
-  assign new_segment.last = {1'b0, dg_uy} + 8'd1 >= {1'b0, zone_h};
+  assign new_segment.last = dg_row_last;
   assign new_segment.done = new_segment.last && dg_zr == 3'd7 && (dg_zc == 4'd15 || dg_line_last);
 
   // Queue two segments; a third one is dropped

@@ -22,6 +22,8 @@ module datapath_tb;
   logic [6:0]  px_uy = 0;
   logic        px_line_first = 0;
   logic        px_line_last = 0;
+  logic        px_zone_last = 0;
+  logic        px_row_last = 0;
   logic        field_start = 0;
   logic        line_end = 0;
   logic [2:0]  next_line_zr = 0;
@@ -58,7 +60,7 @@ module datapath_tb;
   logic [1:0]  bist_err_stats, bist_err_backlight, bist_err_compensate;
 
   // Unit outputs
-  logic        dg_valid, dg_parity, dg_in_grid, dg_line_last;
+  logic        dg_valid, dg_parity, dg_in_grid, dg_line_last, dg_zone_last, dg_row_last;
   logic [15:0] dg_lin;
   logic [1:0]  dg_colour;
   logic [3:0]  dg_zc;
@@ -75,9 +77,9 @@ module datapath_tb;
   degamma u_degamma (
     .clk, .core_rst_n, .pix_rst_n, .test_cg(1'b0),
     .px_valid, .px_code, .px_colour, .px_parity, .px_in_grid, .px_zc, .px_ux, .px_zr, .px_uy,
-    .px_line_last,
+    .px_line_last, .px_zone_last, .px_row_last,
     .dg_valid, .dg_lin, .dg_colour, .dg_parity, .dg_in_grid, .dg_zc, .dg_ux, .dg_zr, .dg_uy,
-    .dg_line_last,
+    .dg_line_last, .dg_zone_last, .dg_row_last,
     .host_req, .host_table, .host_we, .host_index, .host_wdata,
     .host_ack(host_ack_degamma), .host_rdata(host_rdata_degamma),
     .bist, .bist_err(bist_err_degamma)
@@ -86,8 +88,8 @@ module datapath_tb;
   zone_stats u_zone_stats (
     .clk, .core_rst_n, .pix_rst_n, .test_cg(1'b0),
     .dg_valid, .dg_lin, .dg_colour, .dg_parity, .dg_in_grid, .dg_zc, .dg_ux, .dg_zr, .dg_uy,
-    .dg_line_last,
-    .zone_w, .zone_h, .mean_mul,
+    .dg_line_last, .dg_zone_last, .dg_row_last,
+    .mean_mul,
     .stats_done, .stats_done_ram, .stats_done_colour,
     .solve_stats_ram, .st_req, .st_addr, .st_gnt, .st_rvalid, .st_rdata,
     .bist, .bist_err(bist_err_stats)
@@ -433,6 +435,8 @@ module datapath_tb;
         px_uy = 7'(uy);
         px_line_first = x == 0;
         px_line_last = x == width - 1;
+        px_zone_last = ux == zone_w - 1;
+        px_row_last = uy == zone_h - 1;
         line_end = 1'b0;
         if (grid) begin
           lin = ref_degamma[code][16*colour +: 16];
@@ -452,6 +456,8 @@ module datapath_tb;
       px_valid = 1'b0;
       px_line_first = 1'b0;
       px_line_last = 1'b0;
+      px_zone_last = 1'b0;
+      px_row_last = 1'b0;
       line_end = 1'b1;
       next_line_zr = 3'((y + 1) / zone_h);
       next_line_uy = 7'((y + 1) % zone_h);
