@@ -6,8 +6,7 @@ THREADS ?= 8
 
 export BUILD THREADS
 
-.PHONY: all test bench eco-sources eco-bench eco-synth eco-layout early place cts route final gds views signoff \
-  signoff-tcon signoff-eco own-checks own-cases grade-timing ci clean
+.PHONY: all test bench early place cts route final gds views signoff own-checks own-cases grade-timing ci clean
 
 all: gds
 
@@ -17,19 +16,8 @@ PERIOD_NS ?= 8.333
 test bench:
 	PERIOD_NS=$(PERIOD_NS) scripts/run_bench.sh
 
-# Sources patched for the metal-only ECO, and the testbench on them with their design.json's runs
-eco-sources:
-	scripts/eco_apply.sh $(BUILD)/eco/src
-
-eco-bench: eco-sources
-	BENCH_SOURCES=$(BUILD)/eco/src BENCH_BUILD=$(BUILD)/eco/bench PERIOD_NS=$(PERIOD_NS) scripts/run_bench.sh
-
 # Tool-specific rules: synthesis and equivalence
 include tools/tools.mk
-
-# Synthesis of the patched RTL, which the ECO's equivalence proofs take as their reference
-eco-synth: eco-sources
-	$(MAKE) synth SYNTH_DIR=$(BUILD)/eco/synth RTL_FILES="$(addprefix $(BUILD)/eco/src/,$(RTL_FILES))"
 
 # Layout stages, each saving its database
 place cts route final: synth
@@ -45,45 +33,31 @@ early: place
 ci:
 	$(if $(filter file,$(origin THREADS)),env -u THREADS) scripts/ci.sh
 
-# Layout from synthesis to the GDS, the metal-only ECO on it, and the hand-off views of the ECO chip
+# Layout from synthesis to the GDS, and the hand-off views
 gds: synth
 	$(MAKE) -f flow/flow.mk gds NUM_CORES=$(THREADS)
 
-eco-layout: gds
-	$(MAKE) -f flow/flow.mk eco-pix-reset NUM_CORES=$(THREADS)
+views: gds
+	$(MAKE) -f flow/flow.mk views NUM_CORES=$(THREADS)
 
-views: eco-layout
-	$(MAKE) -f flow/flow.mk views VIEWS_VARIANT=eco_pix_reset NUM_CORES=$(THREADS)
-
-# Whole sign-off from a clean build: the base layout as tcon and the ECO as tcon_eco, side by side
-# Each whole run takes power from MBIST, the heavier workload, and a second run takes the
+# Whole sign-off from a clean build
+# The whole run takes power from MBIST, the heavier workload, and a second run takes the
 # functional workload's power for comparison. Every step runs, and the target fails after the
-# last one if any failed.
+# last one if any failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv after a
+# change that moves them.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 
-signoff: views eco-synth
+signoff: views
 	status=0; \
-	$(MAKE) --no-print-directory -O -j2 -k signoff-tcon signoff-eco || status=1; \
+	signoff run signoff/tcon.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tcon -j $(SIGNOFF_JOBS) \
+	  || status=1; \
+	signoff run signoff/tcon.toml -D build=$(BUILD) -D power_workload=test=workload -D power_mode=func \
+	  --only power,ir --out $(BUILD)/signoff/tcon.workload -j $(SIGNOFF_JOBS) || status=1; \
+	SIGNOFF_REPORT=$(BUILD)/signoff/tcon/report.json WORKLOAD_REPORT=$(BUILD)/signoff/tcon.workload/report.json \
+	  scripts/own_checks.sh || status=1; \
 	scripts/check_cases.sh || status=1; \
-	LAYOUT_VARIANT=eco_pix_reset scripts/check_cases.sh || status=1; \
 	exit $$status
-
-# sign_off NAME VARIANT: whole run, workload power run and own checks of one configuration
-define sign_off
-	status=0; \
-	signoff run signoff/$(1).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(1).toml -D build=$(BUILD) -D power_workload=test=workload -D power_mode=func \
-	  --only power,ir --out $(BUILD)/signoff/$(1).workload -j $(SIGNOFF_JOBS) || status=1; \
-	LAYOUT_VARIANT=$(2) SIGNOFF_REPORT=$(BUILD)/signoff/$(1)/report.json \
-	  WORKLOAD_REPORT=$(BUILD)/signoff/$(1).workload/report.json scripts/own_checks.sh || status=1; \
-	exit $$status
-endef
-
-signoff-tcon:
-	$(call sign_off,tcon,base)
-
-signoff-eco:
-	$(call sign_off,tcon_eco,eco_pix_reset)
 
 own-checks:
 	scripts/own_checks.sh
@@ -92,8 +66,8 @@ own-checks:
 own-cases:
 	scripts/check_cases.sh
 
-# Timing of the 150 MHz grade on release 1.2's routed ECO layout, analysis only
-# It reads the parasitics that the ECO's whole sign-off extracted, so run it after make signoff.
+# Timing of the 150 MHz grade on the routed layout, analysis only
+# It reads the parasitics that the whole sign-off extracted, so run it after make signoff.
 grade-timing:
 	$(MAKE) -f flow/grade_timing.mk grade-timing LAYOUT_CHECK_THREADS=$(THREADS)
 

@@ -93,7 +93,8 @@
       "+test=dim",
       "+test=solver",
       "+test=format",
-      "+test=jtag +then=pixblank"
+      "+test=jtag +then=pixblank",
+      "+test=gaps"
     ]
   },
   "spec": "doc/spec.rst",

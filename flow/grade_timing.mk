@@ -8,8 +8,8 @@ include $(PROJECT_DIR)/tools/layout.mk
 # corner, and the path classes of all runs are tabled at the end.
 BUILD ?= build
 GRADE_TIMING_OUT ?= $(BUILD)/grade150/timing
-GRADE_TIMING_DB ?= $(BUILD)/tcon/results/ihp-sg13g2/tcon/eco_pix_reset/6_final.odb
-GRADE_TIMING_SPEF_DIR ?= $(BUILD)/signoff/tcon_eco/parasitics
+GRADE_TIMING_DB ?= $(BUILD)/tcon/results/ihp-sg13g2/tcon/base/6_final.odb
+GRADE_TIMING_SPEF_DIR ?= $(BUILD)/signoff/tcon/parasitics
 GRADE_TIMING_PERIODS ?= 6.667 8.333
 GRADE_TIMING_MODES = func mbist tap
 GRADE_SRAM_SIZES = 256x48 512x16 512x32 512x64

@@ -8,11 +8,11 @@ threads=${THREADS:-$(nproc)}
 build=${BUILD:-build}
 export BUILD=$build
 logs=$build/ci
-steps=(function coverage mutants eco-sources eco-function bench synth place place-gate floorplan placed-netlist equivalence early)
+steps=(function coverage mutants bench synth place place-gate floorplan placed-netlist equivalence early)
 mkdir -p "$logs"
 rm -f "$logs"/*.verdict
 
-# Split the cores into five lanes
+# Split the cores into four lanes
 # The sign-off's bench, coverage and mutants checks each build the testbench, and each build
 # spends about eight minutes compiling one file on one core. A build waits until its share of the
 # run's cores (up to four) is free, so in a single run the mutants' build waited for the other two.
@@ -21,11 +21,10 @@ rm -f "$logs"/*.verdict
 # The mutants' runs take most of the time left, so they get four threads even on a smaller machine.
 # Their build keeps one of them busy while the other lanes work, and those lanes finish about when
 # the runs start, so below eight threads up to eight processes share the cores for a minute or two.
-# The ECO's bench check builds the patched sources in a fifth lane, on one core of its own.
 mutant_threads=$((threads - 4))
 [ "$mutant_threads" -ge 4 ] || mutant_threads=4
 [ "$mutant_threads" -le "$threads" ] || mutant_threads=$threads
-echo "ci: $threads threads: $mutant_threads for the mutants, one each for the bench, coverage and ECO bench checks and the layout branch"
+echo "ci: $threads threads: $mutant_threads for the mutants, one each for the bench and coverage checks and the layout branch"
 
 # Run one step, print its verdict and time, and leave the verdict for the summary
 # The lanes print to one terminal, so each message goes out in a single write.
@@ -68,13 +67,6 @@ mutants_lane() {
     --out "$build/signoff/ci-mutants" -j "$mutant_threads"
 }
 
-# Function checks of the ECO's configuration on the patched copy of the sources
-eco_lane() {
-  step eco-sources make eco-sources
-  signoff_step eco-function signoff/tcon_eco.toml -D build="$build" --only design,bench \
-    --out "$build/signoff/ci-eco-function" -j 1
-}
-
 # Testbench on RTL, then synthesis, the flow through placement, its gate, equivalence and the early checks
 layout_lane() {
   step bench env THREADS=1 scripts/run_bench.sh
@@ -92,7 +84,6 @@ start=$SECONDS
 mutants_lane &
 function_lane &
 coverage_lane &
-eco_lane &
 layout_lane &
 wait
 

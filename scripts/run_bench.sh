@@ -8,7 +8,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${PERIOD_NS:-8.333}
 runs=("+test=workload" "+test=mbist" "+test=resets +verilator+rand+reset+2 +verilator+seed+7" "+test=spi"
       "+test=fields" "+test=fifo" "+test=overrun" "+test=startup" "+test=dim" "+test=solver" "+test=format"
-      "+test=jtag +then=pixblank")
+      "+test=jtag +then=pixblank" "+test=gaps")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
