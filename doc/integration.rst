@@ -924,7 +924,8 @@ held, and then clear both bits. Treat every table as undefined after any ``rst_n
      - Action
      - Least time
    * - 1
-     - Power up. Tie ``test_mode`` low. Hold ``rst_n`` low with ``clk`` running.
+     - Power up. Tie ``test_mode`` low. Hold ``rst_n`` low with ``clk`` running. The pixel
+       clock may be stopped.
      - ``rst_n`` low for 1 us (four cycles of ``clk`` and of a pixel clock down to 4 MHz)
    * - 2
      - Release ``rst_n``. The LED link sends one frame of zeros and latches it at once, which
@@ -981,11 +982,12 @@ reset zone size of 40 x 60 pixels.
      - 2.36 ms
 
 The LEDs stay dark until then because each colour is shown one frame after its statistics were
-collected. Field R of frame 0 collects the statistics of R, field G asks the solver for R, and the
-LED link sends the R intensities at the start of field R of frame 1. Until a colour has a solution
-the LED link sends zeros for it, and the panel data is compensated with DEFAULT_BL. Each field needs
-at least 8 ZONE_H lines and a field period of at least 18,432 ``clk`` cycles, or its colour is not
-solved and keeps waiting. G and B first light in fields G and B of frame 1.
+collected. Field R of frame 0 collects the statistics of R, field G asks the solver for R once
+those statistics are written, and the LED link sends the R intensities at the start of field R
+of frame 1. Until a colour has a solution the LED link sends zeros for it, and the panel data is
+compensated with DEFAULT_BL. Each field needs at least 8 ZONE_H lines and a field period of at
+least 18,432 ``clk`` cycles, or its colour is not solved and keeps waiting. G and B first light
+in fields G and B of frame 1.
 
 If no VSYNC is accepted for VSYNC_TIMEOUT x 1024 ``clk`` cycles (8.53 ms at the reset value), the
 chip blanks the LEDs and sets FLAGS.VIDEO_TIMEOUT. The watchdog is armed by the first accepted VSYNC
@@ -1129,10 +1131,8 @@ Scan chains
 The table is written by ``scripts/chain_table.py`` from the chain report of the layout flow
 (``scan_chains.rpt``) and the routed netlist, which the script traces from each scan-out pad back
 to its scan-in pad. Rerun it on the final layout with ``--run`` naming that run and ``--into`` this
-file. The ECO layout of run 34 has 5,637 scan flops and 17 lockup latches, with chains of 704 to 705
-flops. 84 of the flops are spare cells (named ``spare_``), and the ECO uses one of them
-(``spare_g20_sdf_1``, chain 5) as its PIX_RESET delay flop with its scan connections unchanged, so
-the base layout's chains are the same.
+file. The layout of run 34 has 5,637 scan flops and 17 lockup latches, with chains of 704 to 705
+flops. 84 of the flops are spare cells (named ``spare_``).
 
 .. chain table begin
 .. Written by scripts/chain_table.py from the chain report and routed netlist of run 34.
@@ -1242,7 +1242,7 @@ significant bit first. The chip samples TMS and TDI on the rising TCK edge.
    * - 1
      - 1
      - 0
-     - Update-IR: ``scan_mode`` is set
+     - Update-IR: ``scan_mode`` is set on the falling TCK edge
    * - 1
      - 0
      - 0
@@ -1293,7 +1293,7 @@ One controller runs March C- on all 11 macros at once at 120 MHz, with ``test_mo
 #. Reset the TAP (``jtag_trst_n`` low for one TCK period, or five TCK edges with TMS high) and go
    to Run-Test/Idle.
 #. Load MBIST_CTRL (IR 1000). Shift in 2 bits with START (bit 0) at 1 and STOP_REQ (bit 1) at 0,
-   and pass Update-DR, which starts the run.
+   and go to Update-DR. The run starts on the falling TCK edge in Update-DR.
 #. Load MBIST_STATUS (IR 1001) and read its 27 bits until DONE (bit 0) is 1. A clean run takes
    about 45 us.
 #. Read the fail fields. Then reload every table and clear CONTROL.PIX_RESET and
@@ -1407,8 +1407,8 @@ aborts it and clears the status. In the simulation of run 27's routed netlist (t
 a clean run read DONE at the first poll 46.7 us after START, with FAIL at 0, and a stuck cell placed
 in each macro in turn set that macro's FAIL bit and address. The same runs found ``jtag_tdo`` at
 high impedance in every TAP state outside Shift-IR and Shift-DR and driven in both (see the run
-record "Runs 27 to 30: release 1.1 signed off"). On the routed netlist of release 1.2's ECO layout
-(run 39) the same 14 runs passed, with DONE again 46.7 us after START, and all 8 scan chains
+record "Runs 27 to 30: release 1.1 signed off"). On the routed netlist of release 1.2 (run 39)
+the same 14 runs passed, with DONE again 46.7 us after START, and all 8 scan chains
 shifted through (run record "Runs 39 to 42: release 1.2 from a clean checkout, and its two
 release runs").
 
@@ -1416,27 +1416,15 @@ release runs").
 Hand-off views
 ==============
 
-The part of release 1.2 is the ECO layout: the base layout with spare cells, changed in metal so
-that each rise of CONTROL.PIX_RESET blanks the LEDs (see the interface specification, section
-PIX_RESET during video). Its GDS is ``tcon_chip.gds`` in the views, the same file as
-``tcon/results/ihp-sg13g2/tcon/eco_pix_reset/6_final.gds`` of the build folder. The base layout's
-GDS (``tcon/results/ihp-sg13g2/tcon/base/6_final.gds``) is signed off as well, but it lacks the
-fix and is not a hand-off view.
+The chip's GDS is ``tcon_chip.gds`` in the views, the same file as
+``tcon/results/ihp-sg13g2/tcon/base/6_final.gds`` of the build folder.
 
-Against the base, the ECO changes the masks of Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3
-and Via4, drawn and fill shapes both, because the nine rerouted nets run on those layers and the
-fill is drawn again around their new wires. Every other mask is unchanged, front end and Metal1
-included, and so are TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the power grid. The
-project's mask check (``scripts/check_eco_masks.py``) compares the two GDS files layer by layer
-and fails on any other difference.
-
-``make views`` writes the views of the ECO chip into ``tcon/views`` of the build folder
-(``build/`` unless ``BUILD`` names another) after the GDS and the ECO, and
-``make signoff`` runs it too. To turn a copied layout into views without rebuilding it, run
-``make -f flow/flow.mk views VIEWS_VARIANT=eco_pix_reset BUILD=FOLDER`` with the layout in
-``FOLDER/tcon`` (``VIEWS_VARIANT=base`` writes the base layout's views). Each corner is
-written in a session of its own with only that corner's libraries loaded, and the slow corner's
-session also writes the abstract, the netlist and the constraints. None of the views is committed.
+``make views`` writes the views of the chip into ``tcon/views`` of the build folder (``build/``
+unless ``BUILD`` names another) after the GDS, and ``make signoff`` runs it too. To turn a
+copied layout into views without rebuilding it, run ``make -f flow/flow.mk views BUILD=FOLDER``
+with the layout in ``FOLDER/tcon``. Each corner is written in a session of its own with only
+that corner's libraries loaded, and the slow corner's session also writes the abstract, the
+netlist and the constraints. None of the views is committed.
 
 .. list-table:: Views
    :header-rows: 1
@@ -1480,12 +1468,11 @@ for slow and 12% lower for fast, which are the sign-off's maximum and minimum RC
 resistances are taken from the technology LEF. The timing views come from the functional
 constraints, and the LEF abstract blocks every layer in use over the die.
 
-The views of the ECO chip were written by ``make signoff`` of run 39 from a clean checkout, in 13
-files and about two minutes. Its GDS is byte for byte the ECO layout that run 39 signed off as
-``tcon_eco``, whose routed DEF and netlist are byte for byte those of the main build. The timing of the views against
-the sign-off was compared once, on run 16's layout: with its own slow SPEF and functional SDC it
-gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner, against +0.797 ns and
-+0.399 ns in the sign-off. The extraction of the views found 2.4% more capacitance on the signal
+The views were last written by ``make signoff`` of run 39 from a clean checkout, in 13 files and
+about two minutes, and their GDS is byte for byte the layout that run 39 signed off. The timing
+of the views against the sign-off was compared once, on run 16's layout: with its own slow SPEF
+and functional SDC it gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner,
+against +0.797 ns and +0.399 ns in the sign-off. The extraction of the views found 2.4% more capacitance on the signal
 nets than the sign-off's extraction there (433.4 pF against 423.3 pF at the typical corner), and it also covers the 60 short nets from each bond pad to its pad cell, which
 the sign-off's leaves out.
 
@@ -1509,7 +1496,3 @@ Known limits
   allows.
 * Power is given at the typical corner only. The I/O supply's share is not given apart from the
   pad cells' figure, and the functional figure comes from the testbench's reduced frames.
-* In release 1.1 and in release 1.2's base layout, if CONTROL.PIX_RESET is set during video, the
-  LEDs keep the intensities last latched until the video time-out blanks them or the first field
-  transfer after the restart is latched. The ECO layout, which is the release 1.2 part, blanks
-  them at each rise of the bit.

@@ -288,7 +288,8 @@ delay is the input register plus these 28 cycles. Each line starts after the pan
 FIFO has been prefilled and is then read every ``vid_clk`` cycle, so ``pnl_de`` has no gaps
 within a line. If the FIFO runs empty within a line, FLAGS.PANEL_UNDERFLOW is set. Pixels beyond
 the zone grid get code 0. While the pixel path is in reset the panel outputs other than
-``pnl_clk`` are held low.
+``pnl_clk`` are held low. Until the first rising edge of VSYNC after a pixel-path reset,
+``pnl_de`` and ``pnl_data`` stay low, and ``pnl_hsync`` and ``pnl_vsync`` follow the input.
 
 
 LED link
@@ -311,8 +312,8 @@ edges, and the host changes it on falling edges. The host drives ``spi_cs_n`` li
 falls at least half an SCLK period before the first rising edge and rises at least half a period
 after the last one. Both inputs are valid within 45 ns of the falling edge. A frame lasts while ``spi_cs_n`` is low and
 holds a command byte, a 16-bit word address and 32-bit data words, each MSB first. The address
-increments after each data word, so a single frame can load a whole table. Keep ``spi_cs_n``
-high for at least one SCLK period (100 ns) between frames.
+increments after each data word and wraps from 0xFFFF to 0x0000, so a single frame can load a
+whole table. Keep ``spi_cs_n`` high for at least one SCLK period (100 ns) between frames.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -394,7 +395,10 @@ resistor.
      - high impedance
 
 The TAP is reset by ``jtag_trst_n`` low or by five TCK edges with TMS high, not by ``rst_n``.
-The reset loads IDCODE and clears ``scan_mode``. Capture-IR loads 0001.
+The reset loads IDCODE and clears ``scan_mode``. Capture-IR loads 0001. As IEEE 1149.1 requires,
+the instruction and ``scan_mode`` are updated on the falling TCK edge in Test-Logic-Reset or
+Update-IR, and the MBIST START and STOP_REQ requests on the falling edge in Update-DR, so TCK may
+stop low in an update state.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -411,8 +415,8 @@ The reset loads IDCODE and clears ``scan_mode``. Capture-IR loads 0001.
    * - 1000
      - MBIST_CTRL
      - 2
-     - [0] START, [1] STOP_REQ. Update-DR with START = 1 starts a run. STOP_REQ = 1 asks a
-       running March to stop at the next element boundary.
+     - [0] START, [1] STOP_REQ. Update-DR with START = 1 starts a run. A START during a run
+       is ignored. STOP_REQ = 1 asks a running March to stop at the next element boundary.
    * - 1001
      - MBIST_STATUS
      - 27
@@ -557,7 +561,8 @@ registers to their reset values. The pixel-path and solver resets leave the regi
    * - CONTROL.FIELD_RESYNC
      - Writing 1 makes the next accepted VSYNC start field R.
    * - STATUS.FIELD_ID, FRAME_PARITY
-     - Colour (0 R, 1 G, 2 B) and frame parity of the current field
+     - Colour (0 R, 1 G, 2 B) and frame parity of the current field. They read 0 from a
+       pixel-path reset (``rst_n``, PIX_RESET or an MBIST run) until the first accepted VSYNC.
    * - STATUS.SOLVER_BUSY
      - A solve is in progress
    * - STATUS.MBIST_ACTIVE
@@ -669,6 +674,12 @@ count is the same in both columns and only its time changes.
      - 34.15 to 34.21 us
      - 27.32 to 27.37 us
      -
+   * - Field transfer, from the rise of ``vid_vsync`` at the pin, with ``vid_de`` low, to the
+       first rise of ``led_clk``
+     - at most 24, after at most 3 ``vid_clk`` cycles
+     - 200.0 ns and 3 ``vid_clk`` cycles
+     - 160.0 ns and 3 ``vid_clk`` cycles
+     -
    * - ``led_latch`` high
      - 8
      - 66.67 ns
@@ -750,12 +761,13 @@ Each table entry takes two word addresses: the even one holds bits [31:0] and th
 
 A write to the even address of a 64-bit or 48-bit table is held in a staging register, and the
 write to the odd address then writes the whole entry {odd word, staged word}. The wide tables
-share one staging register, which keeps the last even word written to any of them, so write
-the even address of an entry just before its odd address. A burst that starts at an even address does
-this by itself. The recip table is 32 bits wide and is written by its even address alone. Its
-odd addresses read 0 and ignore writes. A read at either address reads the whole entry from the
-RAM and returns the addressed half, with 0 in the bits above the table's width, so an odd
-degamma address returns bits [47:32] in bits [15:0]. Entries past the end of a table, and every
+share one staging register, which keeps the last even word written to any of them, including
+a word written past the end of a table or during an MBIST run, so write the even address of an
+entry just before its odd address. A burst that starts at an even address does this by itself.
+The recip table is 32 bits wide and is written by its even address alone. Its odd addresses read
+0 and ignore writes. A read at either address reads the whole entry from the RAM and returns the
+addressed half, with 0 in the bits above the table's width, so an odd degamma address returns
+bits [47:32] in bits [15:0]. Entries past the end of a table, and every
 address from 0x6000 up, read 0 and ignore writes.
 
 The layout of each table's entries is given in the specification, sections Number formats and
@@ -824,7 +836,7 @@ Where the order is free, the table says so, and a testbench must accept either o
      - The field in progress keeps its sizes. The new sizes take effect at the next accepted
        VSYNC.
    * - MEAN_MUL, TARGET_MIX, DEFAULT_BL, LATCH_LINE or VSYNC_TIMEOUT written during a field
-     - The value takes effect in the cycle after the SPI word completes. Which zone row, solve,
+     - The value takes effect in the cycle after the SPI word completes. Which zone, solve,
        pixel or count first uses it is free. Write them between fields to avoid mixed results.
    * - FIELD_RESYNC written
      - The field in progress ends normally and the next accepted VSYNC starts field R. Writing
@@ -834,24 +846,16 @@ Where the order is free, the table says so, and a testbench must accept either o
      - The pixel path resets at once. The line in flight is lost, the panel outputs go low, and
        STATS_VALID and FIELD_VALID clear and stay clear while the bit is set. The solver and the
        LED link run on. A solve in progress completes, and it sets its FIELD_VALID bit only if
-       the pixel path has left reset by then. An LED transfer in progress completes, and
-       whether it is latched is free. Release 1.2 changes the LED side (next row).
-   * - LEDs while PIX_RESET is set during video
-     - The LEDs keep the intensities last latched, although the panel outputs are low. The
-       video time-out is not reset by PIX_RESET and keeps counting from the last accepted
-       VSYNC. The LEDs change only when it expires and blanks them, or earlier when the first
-       field transfer after the pixel path restarts is latched. This is a known weakness of
-       release 1.1 and of release 1.2's base layout, which lack the fix below.
-   * - LEDs when PIX_RESET rises (release 1.2)
+       the pixel path has left reset by then. The LEDs are blanked (next row).
+   * - LEDs when PIX_RESET rises
      - Each rise of PIX_RESET, by a write of 1 while the bit is 0 or by the end of an MBIST run
        that finds it 0, requests the blank transfer that MBIST start and the video time-out
        send, one clk cycle after the bit changes: the LED link drops any transfer in progress,
-       unlatched, and sends one frame of zeros, latched at once (see Core clock counts). Writing 1 while
-       the bit is set sends nothing. The LEDs stay dark until the first field transfer after
-       the pixel path restarts is latched. If you clear the bit and video restarts before the
-       blank is latched, that field transfer replaces the blank. Release 1.2 makes this
-       change in metal on spare cells, and only its ECO layout has it (see the integration
-       notes, section Hand-off views). Its RTL stands as a patch in ``eco/``.
+       unlatched, and sends one frame of zeros, latched at once (see Core clock counts). Writing
+       1 while the bit is set sends nothing. The LEDs stay dark until the first field transfer
+       after the pixel path restarts is latched. If you clear the bit and video restarts before
+       the blank is latched, that field transfer replaces the blank. The video time-out is not
+       reset by PIX_RESET and keeps counting from the last accepted VSYNC.
    * - PIX_RESET written 0
      - ``vid_in`` discards input until the next rising edge of VSYNC, which starts field R with
        frame parity 0.

@@ -399,8 +399,9 @@ Because ``rst_n`` can fall in the middle of a host write, treat every table as u
 one frame of zeros and latches it at once, so the LED drivers do not show their power-up state.
 
 **Pixel path.** After the pixel-path reset ends, ``vid_in`` discards input up to the first
-rising edge of VSYNC. That VSYNC starts field R with frame parity 0. A VSYNC that is already
-high when the reset ends counts as that first rising edge.
+rising edge of VSYNC. That VSYNC starts field R with frame parity 0. It is accepted however soon
+it follows the last VSYNC accepted before the reset. A VSYNC that is already high when the reset
+ends counts as that first rising edge.
 
 **Scan.** In scan (``test_mode`` and ``scan_mode`` both set) every reset except the TAP's is
 taken straight from ``rst_n`` through the test bypass of its ``sync_reset``.
@@ -432,7 +433,9 @@ next accepted VSYNC start field R, and the parity toggles there as it does at a 
        end of the transfer if that is later.
    * - ``solver``
      - At the field start, is asked to solve colour c-1 (mod 3) from the statistics written
-       in the previous field, only if that region's STATS_VALID bit is set.
+       in the previous field, if that field was complete (at least 8 ZONE_H lines and 18,432
+       ``clk`` cycles). If the statistics of its last zone row are still being written, the
+       request waits for them, at most about 20 ``clk`` cycles.
 
 .. list-table:: Solve requests
    :header-rows: 1
@@ -487,11 +490,11 @@ colour c start at the same VSYNC, and each must end before the next one. The sol
 because a request while it runs is an overrun, and the transfer because the next field starts a
 new one. A transfer takes 4,096 cycles and a solve 13,323 cycles when it never waits (see
 Solver). The period is the sum of the two rounded up to a multiple of 1,024, which leaves 1,013
-cycles for the solve's waits on the stats and field RAMs and for host coefficient accesses, even
-if the solve started only after the transfer. The solver unit testbench measured up to 14,098
-cycles with a host coefficient access every few cycles, and up to 13,526 with sparse grants. At
-180 fields/s a field lasts far longer (see Counts in core clock cycles), so the limit matters
-only for the reduced frames of the testbench.
+cycles for a request that waits for its statistics, for the solve's waits on the stats and field
+RAMs and for host coefficient accesses, even if the solve started only after the transfer. The
+solver unit testbench measured up to 14,098 cycles with a host coefficient access every few
+cycles, and up to 13,526 with sparse grants. At 180 fields/s a field lasts far longer (see
+Counts in core clock cycles), so the limit matters only for the reduced frames of the testbench.
 
 **Latch position.** The LED drivers take the new intensities at the latch strobe. Set
 LATCH_LINE to the panel line at which the panel starts to show the new field, so that colour c
@@ -508,13 +511,11 @@ only, not by the pixel-path reset. It is armed by each accepted VSYNC, stays una
 ``rst_n`` until the first one, and re-arms at the next accepted VSYNC after it fires. The same
 blank transfer is sent once when ``rst_n`` is released and once at MBIST start.
 
-**Pixel-path reset and the LEDs.** In release 1.2 each rise of CONTROL.PIX_RESET, by an SPI write
-or at the end of an MBIST run, requests the same blank transfer, one ``clk`` cycle after the bit
-changes. A transfer in progress is dropped unlatched, as for the other blank requests, and writing
-1 while the bit is set requests nothing. The LEDs stay dark until the first field transfer after
-the pixel path restarts is latched. Release 1.2 makes this change in metal on spare cells (see
-Floorplan and clocking), so only its ECO layout has it. Release 1.1 and release 1.2's base layout
-keep the last latched intensities until the video time-out fires.
+**Pixel-path reset and the LEDs.** Each rise of CONTROL.PIX_RESET, by an SPI write or at the end
+of an MBIST run, requests the same blank transfer, one ``clk`` cycle after the bit changes. A
+transfer in progress is dropped unlatched, as for the other blank requests, and writing 1 while
+the bit is set requests nothing. The LEDs stay dark until the first field transfer after the
+pixel path restarts is latched.
 
 **Coordinates.** In ``clk``, after the FIFO, a line is one run of DE high. The pixel index x
 restarts at 0 at each rise of DE, and the line index y counts the runs since the field start.
@@ -1303,9 +1304,11 @@ one frame of 4 cycles on the stats RAM: two writes on the first line of a zone r
 read, a write and a write on a middle line, and two reads on its last line. The results of the
 last line pass through a two-stage multiply into {mean, zmax}. STATS_VALID of the region is set
 when the last segment result of zone row 7 is written. With ZONE_W below 4, a segment end that
-meets a full queue is dropped, and only that zone's word is stale. The solver's statistics reads
-take the cycles that ``zone_stats`` leaves free, about 1 - 4/ZONE_W of them during a line, so at
-ZONE_W = 4 they proceed only in blanking.
+meets a full queue is dropped, and only that zone's word is stale. Every line of the grid must
+carry at least 16 ZONE_W pixels. A shorter line (FLAGS.SHORT_LINE) leaves the statistics of its
+zone row in that field undefined. The solver's statistics reads take the cycles that
+``zone_stats`` leaves free, about 1 - 4/ZONE_W of them during a line, so at ZONE_W = 4 they
+proceed only in blanking.
 
 **Backlight.** The column values of the next line are computed during the current one. If a line
 starts before its values are ready, they are swapped in one line late, and the line after that
@@ -1318,7 +1321,7 @@ is right again.
 The 150 MHz grade is release 1.2's chip with ``clk`` at 6.667 ns in the functional, MBIST and TAP
 modes. Every other clock, port budget and mode, the outline, the pads and the macros stay as in
 release 1.2, and the grade is signed off as level ``tcon150``. This section gives the plan for its
-layout. It rests on release 1.2's routed ECO layout timed at 6.667 ns with the sign-off's
+layout. It rests on release 1.2's routed layout timed at 6.667 ns with the sign-off's
 parasitics, one mode and corner a run (run 45, "Run 45: release 1.2's layout at the 150 MHz
 grade"). You can repeat that analysis on a routed build with ``make grade-timing``.
 
@@ -1684,32 +1687,24 @@ Release 1.2's IR script reads 0.473% of drop on VDD at 1.25 times the MBIST powe
 power scales with the clock, so the grade's drop is about 0.59% on the same grid, against 2%, and
 the grid stays.
 
-Pixel-reset fix
----------------
-
-The grade carries release 1.2's pixel-reset blank in its RTL (the ECO's RTL patch applied to the
-1.1 freeze), so that its layout behaves as the release 1.2 chip and its netlist is proved against
-that RTL directly. The grade needs no spare-cell fix of its own.
-
 Building both
 -------------
 
-Release 1.2 stays built and signed off as it is: ``make signoff`` with no grade set builds the
-same layouts from the same inputs. The grade is selected with ``GRADE=150``:
+The release stays built and signed off as it is: ``make signoff`` with no grade set builds the
+same layout from the same inputs. The grade is selected with ``GRADE=150``:
 
-* Its build folder is ``$(BUILD)/grade150``, so no file of release 1.2's build is touched.
-* Its sources are made in that folder from the 1.1 freeze, the ECO's RTL patch and the grade's
-  own patches, as the ECO's sources are today.
+* Its build folder is ``$(BUILD)/grade150``, so no file of the release's build is touched.
+* Its sources are made in that folder from the RTL and the grade's own patches.
 * Its constraints are written into that folder from the mode constraints, with every literal
   that follows the core period (``clk_period``, ``crossing_bound`` and the ``rst_n`` bound) set
   to 6.667 and each substitution count checked, so the release's constraint files, and the
   hashes that decide when the release flow starts again, do not change.
 * Its layout settings and hooks (the clock-tree trim, the reset copies and their trees, the
   placement groups) stand in files of its own, which only ``GRADE=150`` reads. Every file that
-  release 1.2's flow reads stays as it is, and ``make signoff`` without a grade must give release
-  1.2's routed DEF byte for byte.
+  the release's flow reads stays as it is, and ``make signoff`` without a grade must give the
+  release's routed DEF byte for byte.
 * Its sign-off level is ``tcon150``, with a configuration of its own on the same limits. It runs
-  as ``make signoff GRADE=150``, apart from release 1.2's sign-off, so neither waits for the
+  as ``make signoff GRADE=150``, apart from the release's sign-off, so neither waits for the
   other.
 * Its testbench is the release's, run with ``PERIOD_NS=6.667``. The testbench takes every time
   and setting from the core clock period that it is given, keeps ``vid_clk``, SCLK and TCK at
@@ -1717,7 +1712,7 @@ same layouts from the same inputs. The grade is selected with ``GRADE=150``:
   that the grade's RTL changes move (the LED lead, the statistics cases) land with that RTL,
   before the grade's layout starts, and the testbench then stays unchanged through the grade's
   closure.
-* Capture keeps the tester's 25 MHz, as in release 1.2, so the grade has no at-speed test.
+* Capture keeps the tester's 25 MHz, as in the release, so the grade has no at-speed test.
 
 What the plan cannot yet show
 -----------------------------
