@@ -87,7 +87,7 @@ reason = "In scan the reset bypass of every sync_reset takes rst_n straight from
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_jtag_tap.scan_mode", "u_core.u_jtag_tap.start_pulse"]
-reason = "Outside test mode rst_n clears the TAP's scan_mode and MBIST start bits asynchronously, so that a TAP that powers up in a random state cannot start MBIST. Their next value equals their reset value 0 on every TCK edge but the Update-IR or Update-DR that sets them, so a release of rst_n near a TCK edge leaves them at 0."
+reason = "Outside test mode rst_n clears the TAP's scan_mode and MBIST start bits asynchronously, so that a TAP that powers up in a random state cannot start MBIST. Their next value equals their reset value 0 on every falling TCK edge but the one in Update-IR or Update-DR that sets them, so a release of rst_n near a TCK edge leaves them at 0."
 
 # Reset: rst_n into the SPI shift logic
 [[crossing]]
