@@ -614,6 +614,7 @@ module tcon_tb;
   int fmt_active = 32;
   int fmt_len = -1;
   int fmt_early_vsync = -1;
+  int fmt_gap = 0;
   int len_line [$];
   int len_value [$];
 
@@ -808,12 +809,17 @@ module tcon_tb;
 
   task automatic send_line(int line);
     int len;
+    int h_count;
     bit [23:0] pixels [$];
     panel_line_exp exp_line;
     bit active;
     bit vsync_line;
     active = line >= fmt_v_start && line < fmt_v_start + fmt_active;
     len = active ? line_length(line - fmt_v_start) : 0;
+
+    // End an active last line fmt_gap vid_clk cycles after its last pixel, where the next VSYNC rises
+    h_count = fmt_h_total;
+    if (fmt_gap > 0 && active && line == fmt_lines - 1) h_count = fmt_h_start + len - 1 + fmt_gap;
     if (active && cur_ctx != null) begin
       for (int x = 0; x < len; x++)
         pixels.push_back(picture_pixel(cur_picture, x, cur_y, cur_ctx.zone_w, cur_ctx.zone_h));
@@ -827,7 +833,7 @@ module tcon_tb;
       for (int x = 0; x < len; x++)
         pixels.push_back(picture_pixel(cur_picture, x, line, zone_w_reg, zone_h_reg));
     end
-    for (int h = 0; h < fmt_h_total; h++) begin
+    for (int h = 0; h < h_count; h++) begin
       @(negedge vid_clk);
       vsync_line = (line < 2) || (fmt_early_vsync >= 0 && line * fmt_h_total + h >= fmt_early_vsync
                                   && line * fmt_h_total + h < fmt_early_vsync + fmt_h_total / 2);
@@ -863,7 +869,25 @@ module tcon_tb;
     end
   endtask
 
+  // Shapes of the coming fields, each taken at the start of its field
+  typedef struct {
+    int lines;
+    int v_start;
+    int active;
+    int gap;
+  } field_shape_t;
+
+  field_shape_t shape_plan [$];
+
   task automatic send_field();
+    field_shape_t shape;
+    if (shape_plan.size() > 0) begin
+      shape = shape_plan.pop_front();
+      fmt_lines = shape.lines;
+      fmt_v_start = shape.v_start;
+      fmt_active = shape.active;
+      fmt_gap = shape.gap;
+    end
     for (int line = 0; line < fmt_lines; line++) send_line(line);
     fields_sent++;
   endtask
@@ -3391,6 +3415,260 @@ module tcon_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Short gaps before VSYNC, and TAP updates on the falling TCK edge
+
+  // Field with its DE lines at the end, the next VSYNC gap vid_clk cycles after its last pixel,
+  // and at least 88 clk cycles over the least field period
+  function automatic field_shape_t gap_shape(int active, int gap);
+    field_shape_t shape;
+    real least;
+    int last;
+    least = (MIN_FIELD_CYCLES + 88) * clk_period / vid_period;
+    last = fmt_h_start + 16 * zone_w_reg - 1 + gap;
+    shape.lines = int'($ceil((least - last) / fmt_h_total)) + 1;
+    shape.v_start = shape.lines - active;
+    shape.active = active;
+    shape.gap = gap;
+    return shape;
+  endfunction
+
+  // Judge the solve that the VSYNC just accepted asks for: the solver busy 3,000 clk cycles after
+  // it (or SOLVE_CYCLES moved), and once it has ended, the colour's FIELD_VALID bit set. The LED
+  // transfer of the next field of that colour is judged against the model as in every run.
+  task automatic gap_solve_check(string tag, inout bit [15:0] solve_cycles);
+    bit [31:0] busy;
+    bit [31:0] status;
+    bit [31:0] value;
+    realtime t_vs;
+    int colour;
+    bit lit;
+    t_vs = t_field_start;
+    colour = (sched.field_id + 2) % 3;
+    if (!sched.field_valid[colour]) fail($sformatf("bench: %s: the schedule asks for no solve of colour %0d", tag, colour));
+    lit = 0;
+    for (int z = 0; z < ZONES; z++)
+      if (sched.solution[colour][z] != 0) lit = 1;
+    if (!lit) fail($sformatf("bench: %s: the model solves colour %0d to all zeros", tag, colour));
+
+    delay_until(t_vs + 3000 * clk_period);
+    reg_read(REG_STATUS, busy);
+    if (!busy[3]) begin
+      reg_read(REG_SOLVE_CYCLES, value);
+      if (value[15:0] == solve_cycles)
+        fail($sformatf("%s: colour %0d not solved, STATUS %04h 3000 clk cycles after the VSYNC (SOLVER_BUSY 0, STATS_VALID %06b), SOLVE_CYCLES still %0d",
+                       tag, colour, busy[15:0], busy[13:8], value[15:0]));
+    end
+
+    wait_settled();
+    reg_read(REG_STATUS, status);
+    if (status[3]) fail($sformatf("%s: STATUS.SOLVER_BUSY still set after the solve", tag));
+    if (!status[5 + colour]) fail($sformatf("%s: FIELD_VALID of colour %0d clear after the solve (STATUS %04h)", tag, colour, status[15:0]));
+    judge_status(tag, status);
+    reg_read(REG_SOLVE_CYCLES, value);
+    $display("gaps: %s: colour %0d, STATUS %04h in the solve and %04h after it, SOLVE_CYCLES %0d (t=%0t)", tag,
+             colour, busy[15:0], status[15:0], value[15:0], $realtime);
+    if (status[5 + colour]) check_solve_cycles(tag, value[15:0], solve_ceiling());
+    solve_cycles = value[15:0];
+  endtask
+
+  // Solves after VSYNCs 2 to 8 pixel clocks behind the last pixel, at ZONE_W 4 and ZONE_H 2, then
+  // ZONE_H 4 written in the DE lines of a field that ends 2 pixel clocks before its VSYNC
+  task automatic gaps_solve();
+    int gaps [$] = '{2, 3, 4, 5, 6, 7, 8};
+    bit [15:0] solve_cycles;
+    bit [31:0] value;
+    field_shape_t shape;
+    realtime t_edge;
+    int base;
+
+    // Start-up with zones of 4 x 2, lines of 64 pixels at 68 vid_clk cycles
+    want_zone_w = 4;
+    want_zone_h = 2;
+    fmt_h_total = 68;
+    fmt_h_start = 2;
+    fmt_len = -1;
+    with_settings(0, 16'hFFFF, 96, 1000);
+    spread_style = 1;
+    coef_style = 0;
+    pictures = '{202, 203};
+    chip_reset(1000);
+    tap_reset_trst();
+    read_config();
+    write_settings();
+    fill_model_tables();
+    fill_spread(zone_w_reg, zone_h_reg);
+    model.clear_needs();
+
+    // Mark the table entries of both zone sizes. Fields of 4 x 4 show solutions of 4 x 2 zones,
+    // which the prepass does not pair, so the recip and panel tables are loaded whole.
+    zone_h_reg = 4;
+    fmt_active = 32;
+    prepass();
+    zone_h_reg = 2;
+    fmt_active = 16;
+    prepass();
+    need_pixel_tables();
+    load_needed();
+
+    shape = gap_shape(16, 2);
+    fmt_lines = shape.lines;
+    fmt_v_start = shape.v_start;
+    fmt_gap = shape.gap;
+    $display("gaps: fields of %0d lines of %0d vid_clk cycles, 16 DE lines at the end (t=%0t)", fmt_lines,
+             fmt_h_total, $realtime);
+    video_on = 1;
+    release_resets();
+
+    // Field R and the six after it end with the gaps in turn, the next with ZONE_SIZE changed
+    foreach (gaps[i]) shape_plan.push_back(gap_shape(16, gaps[i]));
+    shape_plan.push_back(gap_shape(16, 2));
+    repeat (3) shape_plan.push_back(gap_shape(32, 2));
+    base = accepted_fields;
+    wait (accepted_fields == base + 1);
+    reg_read(REG_SOLVE_CYCLES, value);
+    solve_cycles = value[15:0];
+    report_progress("gaps, field R");
+
+    foreach (gaps[i]) begin
+      wait (accepted_fields == base + 2 + i);
+      gap_solve_check($sformatf("gap of %0d pixel clocks", gaps[i]), solve_cycles);
+    end
+    report_progress("gaps of 2 to 8 pixel clocks");
+
+    // ZONE_SIZE to 4 x 4 in DE line 8 of the field, MEAN_MUL after it (65535 for both sizes)
+    t_edge = t_field_start + ((fmt_v_start + 8) * fmt_h_total + fmt_h_start) * vid_period;
+    spi_write_at(REG_ZONE_SIZE, (32'd4 << 16) | 32'd4, t_edge);
+    zone_h_reg = 4;
+    reg_write(REG_MEAN_MUL, 32'(model.mean_mul));
+    $display("gaps: ZONE_SIZE 4 x 4 written in DE line 8 of field %0d, MEAN_MUL %0d (t=%0t)", cur_ctx.index,
+             model.mean_mul, $realtime);
+    if (vid_vsync || cur_y >= 16) fail("bench: the ZONE_SIZE and MEAN_MUL writes outlasted their field");
+
+    wait (accepted_fields == base + 2 + gaps.size());
+    gap_solve_check("ZONE_SIZE written in the field, gap of 2 pixel clocks", solve_cycles);
+    for (int i = 0; i < 2; i++) begin
+      wait (accepted_fields == base + 3 + gaps.size() + i);
+      gap_solve_check("zones of 4 x 4, gap of 2 pixel clocks", solve_cycles);
+    end
+    check_flags("gaps");
+    report_progress("gaps, ZONE_SIZE change");
+  endtask
+
+  // MBIST START from Update-DR with TCK stopped low after its falling edge
+  task automatic tap_update_dr_edge();
+    bit [3:0] captured;
+    bit [63:0] out;
+    bit [31:0] status;
+    realtime t_fall;
+    realtime t_read;
+    int count;
+    int polls;
+    chip_reset(1000);
+    tap_reset_trst();
+    #(4400 * clk_period);
+    tap_idle(1);
+    tap_ir(4'b1000, captured);
+    check_equal("Capture-IR before MBIST_CTRL", captured, 4'b0001);
+
+    // Select-DR, Capture-DR, Shift-DR, START, STOP_REQ into Exit1-DR, Update-DR, then TCK low
+    tap_walk("100011", 64'h1, out, count);
+    if (tap_state != TAP_UPDATE_DR) fail($sformatf("bench: TAP in %s, not Update-DR", TAP_NAMES[tap_state]));
+    jtag_tck = 0;
+    t_fall = $realtime;
+    #10;
+    tdo_check_low();
+    led_checks_pending++;
+    fork
+      blank_check("blank transfer at MBIST start on the falling edge in Update-DR", t_fall,
+                  t_fall + MBIST_START_CYCLES * clk_period, lmon.link_epoch);
+    join_none
+
+    // STATUS fetched at the 24th rising SCLK edge, about 4.4 us after the edge
+    delay_until(t_fall + 2000);
+    t_read = $realtime + 2400;
+    reg_read(REG_STATUS, status);
+    $display("tap: STATUS %04h read %0.2f us after the falling TCK edge in Update-DR, TCK held low (t=%0t)",
+             status[15:0], (t_read - t_fall) / 1000.0, $realtime);
+    if (!status[4]) fail("STATUS.MBIST_ACTIVE 0 with TCK stopped low after Update-DR with START");
+
+    // TCK again: Run-Test/Idle, then poll until the run is done
+    tap_idle(1);
+    tap_ir(4'b1001, captured);
+    polls = 0;
+    do begin
+      #(5000);
+      tap_dr(27, 64'h0, out);
+      polls++;
+    end while (!out[0] && polls < 40);
+    $display("tap: MBIST status %07h after %0d polls (t=%0t)", out[26:0], polls, $realtime);
+    if (!out[0]) fail("MBIST never set DONE");
+    if (out[26] || out[12:2] != 0) fail($sformatf("MBIST fails %03h", out[12:2]));
+    report_progress("tap, MBIST start in Update-DR");
+  endtask
+
+  // SCAN from Update-IR with TCK stopped low after its falling edge. In scan the chains run from
+  // vid_data[7:0] to pnl_data, so shift clocks bring a pattern on the inputs to those pads.
+  task automatic tap_update_ir_edge();
+    bit [7:0] patterns [2] = '{8'hC3, 8'h5A};
+    bit [63:0] out;
+    int count;
+    int cycles;
+    lmon.phase_check = 0;
+    lmon.hold_link("scan mode, where every flop shifts");
+    tap_reset_trst();
+    tap_idle(1);
+    test_mode = 1;
+    vid_data[7:0] = patterns[0];
+    vid_de = 1;
+
+    // Select-DR, Select-IR, Capture-IR, Shift-IR, SCAN (1010) into Exit1-IR, Update-IR
+    tap_walk("110000011", 64'b1010, out, count);
+    check_equal("Capture-IR before SCAN", out[3:0], 4'b0001);
+    if (tap_state != TAP_UPDATE_IR) fail($sformatf("bench: TAP in %s, not Update-IR", TAP_NAMES[tap_state]));
+    #(100);
+    if (pnl_data === patterns[0]) fail("scan path at pnl_data before the falling TCK edge in Update-IR");
+    jtag_tck = 0;
+    #10;
+    tdo_check_low();
+
+    // Shift with TCK held low until each pattern reaches pnl_data
+    foreach (patterns[p]) begin
+      vid_data[7:0] = patterns[p];
+      cycles = 0;
+      while (pnl_data !== patterns[p] && cycles < 6000) begin
+        spi_sclk = 1;
+        #20;
+        spi_sclk = 0;
+        #20;
+        cycles++;
+      end
+      if (pnl_data !== patterns[p])
+        fail($sformatf("scan_mode not set with TCK stopped low after Update-IR with SCAN: pattern %02h not at pnl_data after %0d shifts (pnl_data %02h)",
+                       patterns[p], cycles, pnl_data));
+      else $display("tap: pattern %02h at pnl_data after %0d shifts, TCK held low in Update-IR (t=%0t)",
+                    patterns[p], cycles, $realtime);
+    end
+
+    // Leave test mode: rst_n with test_mode low clears scan_mode
+    vid_de = 0;
+    vid_data = 0;
+    test_mode = 0;
+    rst_n = 0;
+    lmon.release_link();
+    #1000;
+    rst_n = 1;
+    #500;
+    lmon.phase_check = 1;
+    report_progress("tap, SCAN in Update-IR");
+  endtask
+
+  task automatic test_gaps();
+    tap_update_dr_edge();
+    tap_update_ir_edge();
+    gaps_solve();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   real watchdog_ms = 60.0;
@@ -3411,6 +3689,7 @@ module tcon_tb;
       "resets": test_resets();
       "jtag": test_jtag();
       "pixblank": test_pixblank();
+      "gaps": test_gaps();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
