@@ -85,7 +85,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=spi",
+      "+test=spi +then=gaps",
       "+test=fields",
       "+test=fifo",
       "+test=overrun",
@@ -93,8 +93,7 @@
       "+test=dim",
       "+test=solver",
       "+test=format",
-      "+test=jtag +then=pixblank",
-      "+test=gaps"
+      "+test=jtag +then=pixblank"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3663,6 +3663,7 @@ module tcon_tb;
   endtask
 
   task automatic test_gaps();
+    stop_video();
     tap_update_dr_edge();
     tap_update_ir_edge();
     gaps_solve();
