@@ -85,7 +85,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=spi +then=gaps",
+      "+test=gaps +then=spi",
       "+test=fields",
       "+test=fifo",
       "+test=overrun",

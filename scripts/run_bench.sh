@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-${BUILD:-build}/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${PERIOD_NS:-8.333}
-runs=("+test=workload" "+test=mbist" "+test=resets +verilator+rand+reset+2 +verilator+seed+7" "+test=spi +then=gaps"
+runs=("+test=workload" "+test=mbist" "+test=resets +verilator+rand+reset+2 +verilator+seed+7" "+test=gaps +then=spi"
       "+test=fields" "+test=fifo" "+test=overrun" "+test=startup" "+test=dim" "+test=solver" "+test=format"
       "+test=jtag +then=pixblank")
 if [ $# -gt 0 ]; then
