@@ -1131,13 +1131,13 @@ Scan chains
 The table is written by ``scripts/chain_table.py`` from the chain report of the layout flow
 (``scan_chains.rpt``) and the routed netlist, which the script traces from each scan-out pad back
 to its scan-in pad. Rerun it on the final layout with ``--run`` naming that run and ``--into`` this
-file. The layout of run 34 has 5,637 scan flops and 17 lockup latches, with chains of 704 to 705
+file. The layout of run 47 has 5,647 scan flops and 17 lockup latches, with chains of 704 to 708
 flops. 84 of the flops are spare cells (named ``spare_``).
 
 .. chain table begin
-.. Written by scripts/chain_table.py from the chain report and routed netlist of run 34.
+.. Written by scripts/chain_table.py from the chain report and routed netlist of run 47.
 
-.. list-table:: Scan chains (run 34)
+.. list-table:: Scan chains (run 47)
    :header-rows: 1
    :widths: 7 14 14 8 8 28 25
 
@@ -1153,56 +1153,56 @@ flops. 84 of the flops are spare cells (named ``spare_``).
      - ``pnl_data[0]`` (E2)
      - 705
      - 25
-     - vid_clk (3), clk (482), vid_clk (220)
+     - vid_clk (3), clk (474), vid_clk (228)
      - ``scan_lockup_0_0`` (vid_clk to clk), ``scan_lockup_0_1`` (clk to vid_clk)
    * - 1
      - ``vid_data[1]`` (W7)
      - ``pnl_data[1]`` (E4)
-     - 704
+     - 706
      - 1
-     - vid_clk (1), clk (617), vid_clk (86)
+     - vid_clk (1), clk (617), vid_clk (88)
      - ``scan_lockup_1_0`` (vid_clk to clk), ``scan_lockup_1_1`` (clk to vid_clk)
    * - 2
      - ``vid_data[2]`` (W8)
      - ``pnl_data[2]`` (E5)
-     - 704
+     - 706
      - 16
-     - vid_clk (1), clk (692), vid_clk (11)
+     - vid_clk (1), clk (703), vid_clk (2)
      - ``scan_lockup_2_0`` (vid_clk to clk), ``scan_lockup_2_1`` (clk to vid_clk)
    * - 3
      - ``vid_data[3]`` (W10)
      - ``pnl_data[3]`` (E7)
-     - 705
+     - 708
      - 4
-     - vid_clk (1), clk (642), vid_clk (62)
+     - vid_clk (1), clk (647), vid_clk (60)
      - ``scan_lockup_3_0`` (vid_clk to clk), ``scan_lockup_3_1`` (clk to vid_clk)
    * - 4
      - ``vid_data[4]`` (W11)
      - ``pnl_data[4]`` (E8)
-     - 705
-     - 5
-     - vid_clk (1), clk (700), vid_clk (4)
+     - 704
+     - 0
+     - vid_clk (1), clk (699), vid_clk (4)
      - ``scan_lockup_4_0`` (vid_clk to clk), ``scan_lockup_4_1`` (clk to vid_clk)
    * - 5
      - ``vid_data[5]`` (W12)
      - ``pnl_data[5]`` (E10)
-     - 704
-     - 11
-     - vid_clk (1), clk (700), vid_clk (3)
+     - 706
+     - 16
+     - vid_clk (1), clk (700), vid_clk (5)
      - ``scan_lockup_5_0`` (vid_clk to clk), ``scan_lockup_5_1`` (clk to vid_clk)
    * - 6
      - ``vid_data[6]`` (W14)
      - ``pnl_data[6]`` (E11)
-     - 705
-     - 16
-     - vid_clk (1), clk (698), vid_clk (6)
+     - 706
+     - 15
+     - vid_clk (1), clk (700), vid_clk (5)
      - ``scan_lockup_6_0`` (vid_clk to clk), ``scan_lockup_6_1`` (clk to vid_clk)
    * - 7
      - ``vid_data[7]`` (W15)
      - ``pnl_data[7]`` (E13)
-     - 705
-     - 6
-     - vid_clk (1), clk (551), spi_sclk (140), vid_clk (13)
+     - 706
+     - 7
+     - vid_clk (1), clk (552), spi_sclk (140), vid_clk (13)
      - ``scan_lockup_7_0`` (vid_clk to clk), ``scan_lockup_7_1`` (clk to spi_sclk), ``scan_lockup_7_2`` (spi_sclk to vid_clk)
 
 .. chain table end
@@ -1407,10 +1407,9 @@ aborts it and clears the status. In the simulation of run 27's routed netlist (t
 a clean run read DONE at the first poll 46.7 us after START, with FAIL at 0, and a stuck cell placed
 in each macro in turn set that macro's FAIL bit and address. The same runs found ``jtag_tdo`` at
 high impedance in every TAP state outside Shift-IR and Shift-DR and driven in both (see the run
-record "Runs 27 to 30: release 1.1 signed off"). On the routed netlist of release 1.2 (run 39)
-the same 14 runs passed, with DONE again 46.7 us after START, and all 8 scan chains
-shifted through (run record "Runs 39 to 42: release 1.2 from a clean checkout, and its two
-release runs").
+record "Runs 27 to 30: release 1.1 signed off"). On the routed netlist of release 1.3 (run 47)
+the same 14 runs passed, with DONE again 46.7 us after START, and all 8 scan chains shifted
+through (run record "Run 47: release 1.3, one layout from the mended RTL").
 
 
 Hand-off views
@@ -1437,29 +1436,29 @@ netlist and the constraints. None of the views is committed.
    * - GDS with seal ring and fill
      - ``views``
      - ``tcon_chip.gds``
-     - run 39
+     - run 47
    * - LEF abstract
      - ``views``
      - ``tcon_chip.lef``
-     - run 39
+     - run 47
    * - Liberty, slow and fast
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.lib``, ``tcon_chip_fast_1p32V_m40C.lib``
-     - run 39
+     - run 47
    * - Netlist
      - ``views``
      - ``tcon_chip.v``
-     - run 39
+     - run 47
    * - SPEF, three corners
      - ``views``
      - ``tcon_chip_slow_1p08V_125C.spef``, ``tcon_chip_typ_1p20V_25C.spef``,
        ``tcon_chip_fast_1p32V_m40C.spef``
-     - run 39
+     - run 47
    * - SDC, five modes
      - ``views``
      - ``tcon_chip_func.sdc``, ``tcon_chip_mbist.sdc``, ``tcon_chip_tap.sdc``,
        ``tcon_chip_shift.sdc``, ``tcon_chip_capture.sdc``
-     - run 39
+     - run 47
 
 Each SDC holds one mode's constraints written out flat for the routed chip, with propagated
 clocks, so it needs none of the project's constraint files. The parasitics are extracted with the
@@ -1468,8 +1467,8 @@ for slow and 12% lower for fast, which are the sign-off's maximum and minimum RC
 resistances are taken from the technology LEF. The timing views come from the functional
 constraints, and the LEF abstract blocks every layer in use over the die.
 
-The views were last written by ``make signoff`` of run 39 from a clean checkout, in 13 files and
-about two minutes, and their GDS is byte for byte the layout that run 39 signed off. The timing
+The views were last written by ``make views`` of run 47 from a clean checkout, in 13 files, and
+their GDS is byte for byte the layout that run 47 signed off. The timing
 of the views against the sign-off was compared once, on run 16's layout: with its own slow SPEF
 and functional SDC it gave +0.79 ns of setup and +0.41 ns of hold slack at the slow corner,
 against +0.797 ns and +0.399 ns in the sign-off. The extraction of the views found 2.4% more capacitance on the signal
