@@ -392,6 +392,14 @@ beside this table.
      - 0
      - 0 (router and DRC deck)
      - as run 33
+   * - 47
+     - release 1.3, a new layout from the RTL to the views, and the whole sign-off: SIGNOFF PASS, tcon
+     - +0.544 (sign-off)
+     - 0
+     - +0.112 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
+     - 731,181
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -407,11 +415,13 @@ fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean
 "Runs 33 to 35: the spare-cell base and the ECO, signed off" and "Runs 36 to 38: release 1.2 from a
 clean checkout, and the release runs" and "Runs 39 to 42: release 1.2 from a clean checkout, and
 its two release runs", "Runs 43 and 44: the testbenches at any core clock", which are simulation runs
-and have no row, "Run 45: release 1.2's layout at the 150 MHz grade" and "Run 46: release 1.2
-signed off again with the testbench at any clock".
+and have no row, "Run 45: release 1.2's layout at the 150 MHz grade" "Run 46: release 1.2
+signed off again with the testbench at any clock" and "Run 47: release 1.3, one layout from the
+mended RTL".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
-later runs to it within 2%. Its ``tcon`` rows were last written by run 33 on release 1.2's base layout, and its
-``tcon_eco`` rows by runs 34 and 35 on the ECO layout, all in the main build.
+later runs to it within 2%. Its ``tcon`` rows were last written by run 47 on release 1.3's layout, and its
+``tcon_eco`` rows, release 1.2's ECO layout, by runs 34 and 35 in the main build; no run checks
+them now.
 Release 1.0's figures, from run 18, are in the file's history at commit 56a3e00, and run 22's at
 commit 7fcb210, and release 1.1's, from run 26, at commit d23834d.
