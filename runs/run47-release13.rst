@@ -26,25 +26,25 @@ Update-IR, and forms START and STOP_REQ on the falling edge in Update-DR, each f
 The pixel-reset LED blank, release 1.2's metal fix, moved from ``eco/`` into the RTL and the
 testbench (commit 81a0668).
 
-The testbench's new ``gaps`` test (commit b3bf379, run after ``+test=spi`` since commit 570c1a9)
-ends fields 2 to 8 pixel clocks before their next VSYNC, writes a new ZONE_SIZE into a field with
+The testbench's new ``gaps`` test (commit b3bf379; since commit 660968a it runs as ``+test=gaps
++then=spi``) ends fields 2 to 8 pixel clocks before their next VSYNC, writes a new ZONE_SIZE into a field with
 a gap of 2, and updates the TAP with TCK stopped low in Update-DR and Update-IR. On release 1.2's
 RTL with the blank patch applied it failed with 351 errors: every gap from 2 to 8 left its colour
 unsolved (``STATUS 0101 ... SOLVER_BUSY 0, STATS_VALID 000001``), the size change left the bit
 clear (``STATUS.STATS_VALID 111001, expected 111011``), MBIST did not start and scan mode was not
-set. On the mended RTL it passes at 6.667, 8.333 and 10 ns, and the 12 runs pass at 8.333 ns.
+set. On the mended RTL it passes at 6.667, 8.333 and 10 ns, and every other run passes at 8.333 ns.
 
 A new layout, not an ECO
 ========================
 
 The base layout of release 1.2 holds 40 groups of spare cells, so a metal ECO was weighed first.
-It was not chosen, for three reasons. The TAP change moves seven registers (the four instruction bits,
-``scan_mode``, START and STOP_REQ) to the falling TCK edge. The spare flops are rising-edge scan
+It was not chosen, for three reasons. The TAP change moves seven registers (the four instruction
+bits, ``scan_mode``, START and STOP_REQ) to the falling TCK edge. The spare flops are rising-edge scan
 flops in the chains, so each would need an inverted clock from a spare inverter on the TCK tree
 and would leave its chain, and the TAP's flops are kept out of scan on purpose. The statistics
 mend adds eight pipeline flops and a waiting flag in three units of the pixel path and takes two
-compares out of ``zone_stats``, more than one spare group holds. And a second metal fix would keep two configurations and
-a patched copy of the sources, while the RTL and the layout flow rebuild the chip from the
+compares out of ``zone_stats``, more than one spare group holds. And a second metal fix would
+keep two configurations and a patched copy of the sources, while the RTL and the layout flow rebuild the chip from the
 floorplan to the views in under half an hour. The new layout takes the pixel-reset fix into the
 RTL as well, so release 1.3 has one configuration, ``tcon``, and the ECO's script
 (``flow/eco_pix_reset.tcl``), patches (``eco/``), mask check and configuration
@@ -71,7 +71,7 @@ the views. The floorplan, constraints and flow settings are release 1.2's.
      - 38,945, 36,515
      - 38,773, 36,566
    * - Registers at synthesis
-     - (not recorded here)
+     - 5,606 (release 1.1 freeze)
      - 5,616
    * - Flow setup / hold after the ECO stage (flow mode)
      - (run 33's record)
@@ -95,10 +95,13 @@ it was stopped for the whole run.
 The whole sign-off
 ==================
 
-The first whole run stopped on the design check: ``fail bench/runs: 13 runs (at most 12)``. The
-new test had been listed as a thirteenth run. It now runs after ``+test=spi`` in the same run
-(commit 570c1a9), and the whole run was started again at 14:00 on that commit, on the same build,
-with ``--record`` because the new layout moves the recorded figures::
+The first whole run, started at 13:53 on commit b3bf379, was stopped after its design check
+failed: ``fail bench/runs: 13 runs (at most 12)``. The new test had been listed as a thirteenth
+run. Commit 570c1a9 ran it after ``+test=spi`` in one run, and a second whole run started at
+14:00; it was stopped when the same run, tried beside it, failed with 34 panel errors (the gaps
+test after another test; see the README's known weaknesses). Commit 660968a runs the gaps test
+first and ``+test=spi`` after it, which passed, and the third whole run started at 14:14 on that
+commit, on the same build, with ``--record`` because the new layout moves the recorded figures::
 
     signoff run signoff/tcon.toml -D build=/var/cache/tcon-r15-build --record \
       --out /var/cache/tcon-r15-build/signoff/tcon -j 11
