@@ -112,7 +112,7 @@ such rule.
 | Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,576 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
 | Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 40 s; 98.8% lines, 97.9% branches; 27 of 30 and 19 of 20 | sign-off bench, coverage and mutants checks |
-| Equivalence | proved | the final netlist proved equal to the synthesized one and to the RTL; CI proves the placed netlist with scan through the synthesized one, and was not run on release 1.3 | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
+| Equivalence | proved | the final netlist proved equal to the synthesized one and to the RTL; the placed netlist with scan is proved through the synthesized one in CI (run 47's CI at commit efbf18b) | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
 | DRC, LVS | no marker | 0 markers with the kit's extra rules and density; LVS 28 of 28 | sign-off drc and lvs checks |
 
 Power at the typical corner is 75.89 mW in the MBIST window (March C- on all 11 macros, 37.1 mW
@@ -180,9 +180,9 @@ Limits of what was run, and known weaknesses:
   (the same one-way claim, in two steps). Both equivalence jobs read the tri-state TDO pad as its
   value and its enable.
 * CI's time was measured on a 15-core machine shared with other runs, with its thread count set
-  to 4 and 7, before its ECO lane was removed; a machine with only 4 cores was not tried, and CI
-  was not run on release 1.3 before it landed. About 9 minutes of it are the sign-off's own
-  testbench builds, which each compile one large file on one core.
+  to 4, 7 and 8; a machine with only 4 cores was not tried. Most of it is the sign-off's own
+  testbench builds, which each compile one large file on one core (about 50 minutes each in
+  run 47's CI on a loaded machine).
 * The ECO stage's third round stopped the router's repair with an internal error on both layouts
   of the SPI fence, after the second round had been taken back, so the stage runs two rounds.
 * Each sign-off process holds 9 to 11 GB. With several sign-off runs side by side on a 48 GB
@@ -230,8 +230,10 @@ RTL, synthesis, the layout flow through placement, the placed-design gate, the f
 the equivalence of the placed netlist with the RTL and the early constraint checks in every mode.
 It uses every core of the machine unless `THREADS` is given, and gives the mutants at least four.
 From a fresh clone with an empty HOME and a build folder of its own, on a 15-core machine with
-`THREADS=8`, these four lanes passed in 990 s at commit b7a845b (release 1.1). CI was last run
-with a fifth lane for release 1.2's ECO, and not on release 1.3 before it landed.
+`THREADS=8`, the four lanes passed in 990 s at commit b7a845b (release 1.1), and all 11 steps
+passed in 3,495 s at commit efbf18b (release 1.3, run 47), while a release run of the sign-off
+shared the machine. The testbench builds of the bench, coverage and function steps, each on one
+core, took most of that time, so CI is over its 20-minute aim on a shared machine.
 `make test` runs the testbench alone (12 runs, 40 s in the sign-off of run 47 and more on a
 loaded machine, after a build of several minutes).
 `make test PERIOD_NS=6.667` runs it at another core clock period, which every time and setting of
