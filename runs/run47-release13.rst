@@ -186,6 +186,32 @@ caught (``gap of 2 pixel clocks: colour 0 not solved``, 64 errors, and ``STATUS.
 TCK stopped low after Update-DR with START``, 10 errors). The second attempt, with the run
 ``+test=gaps``, reported both caught with the same lines (2 caught, 0 not caught).
 
-Not run: CI, a ``signoff run --release``, the testbench at other clock periods on the full run
-list, and the gate-level benches at other periods. Release 1.3's layout was not timed at the
+CI (``.ci/run`` in a fresh clone of commit efbf18b, empty HOME and build folder, ``THREADS=8``)
+passed all 11 steps in 3,495 s, the equivalence of the placed netlist and the early checks of
+every mode among them, while the release run below shared the machine::
+
+    ci: step times: function 2916 s, coverage 2911 s, mutants 1977 s, bench 3058 s, synth 10 s, place 75 s, place-gate 3 s, floorplan 2 s, placed-netlist 1 s, equivalence 18 s, early 328 s
+    ci: failed steps: none
+    11 passed, 0 failed
+
+The release run followed from the project's checkout at commit 87257f1, on the same build::
+
+    signoff run signoff/tcon.toml -D build=/var/cache/tcon-r15-build --release \
+      --out /var/cache/tcon-r15-build/signoff/tcon.release -j 6
+
+It ran from 16:12 to 17:48 UTC and passed, with the lock and record checks (the figures equal
+those that the whole run recorded)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2662 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  gatesim      24 of 24 items passed, 5514 s
+    PASS  mutants      2 of 2 items passed, 5932 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tcon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The whole run, which ran the kit's extra rules, found no marker with them.
+
+Not run: the testbench at other clock periods on the full run list, and the gate-level benches at
+other periods. Release 1.3's layout was not timed at the
 150 MHz grade's 6.667 ns.

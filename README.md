@@ -18,9 +18,11 @@ the SPI receive fence (grey) in the north channel.
 ## Status
 
 **Release 1.3 is one layout built from the RTL, and it is signed off** (run 47, at commit
-660968a). The whole sign-off of `signoff/tcon.toml` ended in **SIGNOFF PASS** (28 checks passed; `--record` wrote its figures to `runs/signoff.csv`,
-so the record check did not apply), the project's own checks passed 10 of 10, and every bad-input case failed as it must (19 of 19;
-`runs/run47-release13.rst`). Release 1.3 changes three things from release 1.2:
+660968a, and the release run at 87257f1). The whole sign-off of `signoff/tcon.toml` ended in
+**SIGNOFF PASS** (28 checks passed; `--record` wrote its figures to `runs/signoff.csv`, so the
+record check did not apply), and `signoff run --release` then ended in **SIGNOFF PASS** (30
+checks, lock and record among them). The project's own checks passed 10 of 10, every bad-input
+case failed as it must (19 of 19), and CI passed 11 of 11 (`runs/run47-release13.rst`). Release 1.3 changes three things from release 1.2:
 
 * **Solve after a short VSYNC gap.** A complete field (at least 8 ZONE_H lines and 18,432 `clk`
   cycles) is solved however soon the next VSYNC follows its last pixel. Where the statistics of
@@ -191,9 +193,8 @@ Limits of what was run, and known weaknesses:
 * `make gds` finishes the base's GDS again (seal ring and fill, about 40 minutes) on every call,
   since that step has no inputs hash; the layout stages before it do. Run 47 therefore ran the
   steps of `make signoff` after `make views` by hand.
-* No `signoff run --release` was made for release 1.3; release 1.2's release runs (runs 40 and
-  42) left out the kit's extra DRC rules, as the sign-off does for a release of over 10,000
-  cells, and the whole runs ran them.
+* The release run leaves out the kit's extra DRC rules, as the sign-off does for a release of over
+  10,000 cells; the whole run of run 47 ran them, with no marker.
 * The 150 MHz grade is planned, not built (specification, section 150 MHz grade). Release 1.2's
   ECO layout at 6.667 ns misses setup on 170 endpoints (run 45); release 1.3's was not timed there, and with this RTL the LED outputs
   lead `led_clk` by 26.67 ns against the 30 ns budget. The timing of run 45 uses the parasitics
