@@ -7,7 +7,7 @@ build=${BENCH_BUILD:-${BUILD:-build}/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${PERIOD_NS:-8.333}
 runs=("+test=workload" "+test=mbist" "+test=resets +verilator+rand+reset+2 +verilator+seed+7" "+test=gaps +then=spi"
-      "+test=fields" "+test=fifo" "+test=overrun" "+test=startup" "+test=dim" "+test=solver" "+test=format"
+      "+test=fields" "+test=fifo" "+test=overrun" "+test=startup" "+test=dim" "+test=solver +then=dense" "+test=format"
       "+test=jtag +then=pixblank")
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -53,6 +53,13 @@ verilator --cc --exe --main --timing -j "$jobs" --output-split 4000 --output-spl
   "${src}model/tcon_model_pkg.sv" "${src}tb/tcon_led_monitor.sv" "${src}tb/tcon_panel_monitor.sv" \
   "${src}tb/tcon_tb.sv" \
   > "$build/build.log" 2>&1
+# A failed translation leaves the last build's C++ in place, which must not be compiled and run
+if [ $? -ne 0 ]; then
+  grep -E "%Error" "$build/build.log" | head -20
+  echo "bench: translation failed, see $build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
 
 # Compile the testbench's main process without optimisation
 # Verilator writes the whole initial block of tcon_tb as one coroutine in a file of about 9 MB, which
