@@ -91,7 +91,7 @@
       "+test=overrun",
       "+test=startup",
       "+test=dim",
-      "+test=solver",
+      "+test=solver +then=dense",
       "+test=format",
       "+test=jtag +then=pixblank"
     ]

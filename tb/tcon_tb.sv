@@ -423,12 +423,13 @@ module tcon_tb;
   endfunction
 
   // Picture kinds: 0 black, 1 few zones lit, 2 scattered zones and one group lit, 3 dim, 4 one lit
-  // row, 5 bright zones beside dim ones
+  // row, 5 bright zones beside dim ones, 6 every zone lit
   function automatic bit lit_zone(int kind, int picture, int zone);
     case (kind)
       0: return 0;
       1: return (hash(picture, zone, 1) % 24) == 0;
       4: return zone == 0 || (zone >= 50 && zone < 56);
+      6: return 1;
       default: return (hash(picture / 4, zone, 2) % 11) == 0 || (zone >= 69 && zone < 73);
     endcase
   endfunction
@@ -452,6 +453,8 @@ module tcon_tb;
       case (kind)
         3: idx = (hash(picture, zone, c) % 3);
         5: idx = ((zone % 2) == 0) ? 9 + hash(picture, zone, c) % 3 : 1 + hash(picture, zone, c) % 2;
+        // Codes of 80 and up, so that no zone's value is clamped at 0 beside brighter zones
+        6: idx = 4 + hash(picture, zone, c) % (PALETTE_SIZE - 4);
         default: idx = 1 + hash(picture, zone, c) % (PALETTE_SIZE - 1);
       endcase
       // One brighter pixel per zone, so that max and mean differ
@@ -1611,6 +1614,56 @@ module tcon_tb;
     check_flags("solver");
     report_progress("solver");
     one_line_zones();
+  endtask
+
+  // Every zone lit, each with colours of its own, and all 24 couplings of every zone nonzero.
+  // In the other pictures one zone in 11 or in 24 is lit, and an unlit zone's target and
+  // value are 0. A window position that holds another zone's value than its own changes a
+  // solution only where both zones are lit and the position's coupling is not 0, which those
+  // pictures and the couplings of +test=solver, nonzero only in the zone's row and column,
+  // seldom give. Here every window position unclamped the grid holds a lit zone's value, so such
+  // a fault changes the solutions unless the clamp at 0 or 65,535 hides it. The test checks
+  // that the model's solutions of its pictures have no zone at a clamp.
+  task automatic test_dense();
+    zone_stats st;
+    zone_vec_t t;
+    zone_vec_t x;
+    bit [23:0] pixels [$];
+    int unclamped;
+    stop_video();
+    small_format();
+    with_settings(0, 16'hFFFF, 200, 1000);
+    spread_style = 0;
+    coef_style = 0;
+    pictures = '{601, 602};
+    // After another test in the same run the chip's tables hold that test's couplings
+    model.forget_tables();
+    bring_up();
+
+    // Zone values strictly between the clamps, in every colour of both pictures
+    st = new();
+    unclamped = 0;
+    foreach (pictures[i])
+      for (int c = 0; c < 3; c++) begin
+        st.clear();
+        for (int y = 0; y < 8 * zone_h_reg; y++) begin
+          pixels.delete();
+          for (int px = 0; px < line_length(y); px++)
+            pixels.push_back(picture_pixel(pictures[i], px, y, zone_w_reg, zone_h_reg));
+          model.stats_line(st, c, y, zone_w_reg, zone_h_reg, pixels);
+        end
+        model.targets(st, t);
+        model.gauss_seidel(t, x);
+        foreach (x[z]) if (x[z] != 0 && x[z] != 16'hFFFF) unclamped++;
+      end
+    $display("dense: %0d of %0d zone values between the clamps", unclamped, pictures.size() * 3 * ZONES);
+    if (unclamped != pictures.size() * 3 * ZONES)
+      fail($sformatf("dense: %0d zone values at a clamp", pictures.size() * 3 * ZONES - unclamped));
+
+    wait_fields(12);
+    check_status("dense");
+    check_flags("dense");
+    report_progress("dense");
   endtask
 
   // ZONE_SIZE with MEAN_MUL to match, written between fields
@@ -3691,6 +3744,7 @@ module tcon_tb;
       "jtag": test_jtag();
       "pixblank": test_pixblank();
       "gaps": test_gaps();
+      "dense": test_dense();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
