@@ -13,18 +13,17 @@ mkdir -p "$logs"
 rm -f "$logs"/*.verdict
 
 # Split the cores into four lanes
-# The sign-off's bench, coverage and mutants checks each build the testbench, and each build
-# spends about eight minutes compiling one file on one core. A build waits until its share of the
-# run's cores (up to four) is free, so in a single run the mutants' build waited for the other two.
-# Three runs side by side build at once: bench and coverage on one core each, the mutants on the
-# rest, and the layout branch on one core, which is enough for it to finish before the mutants do.
-# The mutants' runs take most of the time left, so they get four threads even on a smaller machine.
-# Their build keeps one of them busy while the other lanes work, and those lanes finish about when
-# the runs start, so below eight threads up to eight processes share the cores for a minute or two.
-mutant_threads=$((threads - 4))
+# The sign-off's bench, coverage and mutants checks each build the testbench. Its C++ holds two
+# files of about 13 MB, each of which takes one core half an hour or more to compile on a loaded
+# machine, and the sign-off stops a build after 60 minutes. With one thread a build compiles the
+# two one after the other, so the bench and coverage runs get two threads each, to compile them
+# side by side. The layout branch gets two as well, for its own testbench build, and runs on one
+# after it. The mutants get the rest, and at least four even on a smaller machine, so below ten
+# threads up to ten processes share the cores while the builds run.
+mutant_threads=$((threads - 6))
 [ "$mutant_threads" -ge 4 ] || mutant_threads=4
 [ "$mutant_threads" -le "$threads" ] || mutant_threads=$threads
-echo "ci: $threads threads: $mutant_threads for the mutants, one each for the bench and coverage checks and the layout branch"
+echo "ci: $threads threads: $mutant_threads for the mutants, two each for the bench and coverage checks and the layout branch"
 
 # Run one step, print its verdict and time, and leave the verdict for the summary
 # The lanes print to one terminal, so each message goes out in a single write.
@@ -54,12 +53,12 @@ signoff_step() {
 # Function checks of the sign-off in three runs: lock, design and bench; coverage; mutants
 function_lane() {
   signoff_step function signoff/tcon.toml -D build="$build" --only lock,design,bench \
-    --out "$build/signoff/ci-function" -j 1
+    --out "$build/signoff/ci-function" -j 2
 }
 
 coverage_lane() {
   signoff_step coverage signoff/tcon.toml -D build="$build" --only coverage \
-    --out "$build/signoff/ci-coverage" -j 1
+    --out "$build/signoff/ci-coverage" -j 2
 }
 
 mutants_lane() {
@@ -69,7 +68,7 @@ mutants_lane() {
 
 # Testbench on RTL, then synthesis, the flow through placement, its gate, equivalence and the early checks
 layout_lane() {
-  step bench env THREADS=1 scripts/run_bench.sh
+  step bench env THREADS=2 scripts/run_bench.sh
   step synth make -f tools/tools.mk synth THREADS=1
   step place make -f flow/flow.mk place NUM_CORES=1
   step place-gate make -f flow/flow.mk place-gate NUM_CORES=1
