@@ -15,7 +15,7 @@ blank transfer not latched	+test=jtag	rtl/led_link.sv	s/if (blank || latch_seen 
 least field 128 cycles long	+test=overrun	rtl/frame_ctrl.sv	s/(field_age >= MIN_FIELD)/(field_age >= MIN_FIELD + 15'd128)/	ERROR: overrun, short fields: FLAGS
 TRST leaves MBIST running	+test=mbist	rtl/jtag_tap.sv	s/assign mbist_stop = stop_pulse || !jtag_trst_n;/assign mbist_stop = stop_pulse;/	ERROR: MBIST not stopped with DONE after TRST
 ID reads 0 during MBIST	+test=mbist	rtl/regs.sv	s/4'h0: register_value = ID_VALUE;/4'h0: register_value = mbist_active ? 32'd0 : ID_VALUE;/	ERROR: ID during MBIST read 00000000
-window column 0 kept at a zone row start	+test=dense	rtl/solver_mac.sv	s/window\[r\]\[2\] <= row_column0\[r\];/window[r][3] <= row_column0[r];/	ERROR led: LED frame of field .* no transfer matching the model
+window dx = 0 column not loaded at a zone row start	+test=dense	rtl/solver_mac.sv	s/window\[r\]\[2\] <= row_column0\[r\];/window[r][3] <= row_column0[r];/	ERROR led: LED frame of field .* no transfer matching the model
 EOF
 if [ $# -gt 0 ]; then
   if ! list=$(cat "$1"); then
