@@ -44,7 +44,7 @@ jobs=${THREADS:-4}
 echo "bench: building in $build with $jobs jobs, runs at a clk period of $period ns"
 rtl=$(ls ${src}rtl/*.sv | grep -v -e "${src}rtl/tcon_pkg.sv")
 rm -f "$build/obj/Vtcon_tb"
-verilator --cc --exe --main --timing -j "$jobs" --output-split 4000 --output-split-cfuncs 4000 --top-module tcon_tb \
+verilator --cc --exe --main --timing -j "$jobs" --output-groups 0 --output-split 4000 --output-split-cfuncs 4000 --top-module tcon_tb \
   -Mdir "$build/obj" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
   "${src}rtl/tcon_pkg.sv" $rtl ${src}tb/cells/*.sv \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
