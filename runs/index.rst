@@ -400,6 +400,14 @@ beside this table.
      - 0
      - 0 (router and DRC deck)
      - 731,181
+   * - 48
+     - run 47's layout rebuilt, whole sign-off with the testbench's dense test: SIGNOFF FAIL on the rtl check alone (it passed when run alone)
+     - +0.544 (sign-off)
+     - 0
+     - +0.112 (sign-off, fast)
+     - 0
+     - 0 (router and DRC deck)
+     - 731,181
 
 Records: "Run 1: test-only paths in the flow", "Run 2: clock tree depth and SRAM clocks",
 "Run 6: repair margins", "Run 7: seal ring and metal fill", "Run 8: the first whole sign-off" and
@@ -416,8 +424,8 @@ fence, tri-state TDO and the panel path", "Runs 23 to 25: release 1.1 from clean
 clean checkout, and the release runs" and "Runs 39 to 42: release 1.2 from a clean checkout, and
 its two release runs", "Runs 43 and 44: the testbenches at any core clock", which are simulation runs
 and have no row, "Run 45: release 1.2's layout at the 150 MHz grade" "Run 46: release 1.2
-signed off again with the testbench at any clock" and "Run 47: release 1.3, one layout from the
-mended RTL".
+signed off again with the testbench at any clock", "Run 47: release 1.3, one layout from the
+mended RTL" and "Run 48: release 1.3 signed off again with the testbench's dense test".
 
 ``signoff.csv`` is written by the sign-off command with ``--record``, and its record check holds
 later runs to it within 2%. Its ``tcon`` rows were last written by run 47 on release 1.3's layout, and its

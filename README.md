@@ -22,7 +22,19 @@ the SPI receive fence (grey) in the north channel.
 **SIGNOFF PASS** (28 checks passed; `--record` wrote its figures to `runs/signoff.csv`, so the
 record check did not apply), and `signoff run --release` then ended in **SIGNOFF PASS** (30
 checks, lock and record among them). The project's own checks passed 10 of 10, every bad-input
-case failed as it must (19 of 19), and CI passed 11 of 11 (`runs/run47-release13.rst`). Release 1.3 changes three things from release 1.2:
+case failed as it must (19 of 19), and CI passed 11 of 11 (`runs/run47-release13.rst`).
+
+The testbench has since gained `+test=dense` (commit 015667f), which lights every zone and uses
+couplings that are all nonzero; it catches a fault in the solver's neighbour window that every
+other run let pass. With it, the unchanged RTL and a rebuilt layout went through the whole
+sign-off again (run 48 at commit 015667f, `runs/run48-dense-test.rst`). It ended in **SIGNOFF
+FAIL**: 28 checks passed, the record check among them with every figure equal to run 47's, and
+the rtl check failed, having compared the netlist with a second read of the RTL whose
+two-dimensional registers found no partners. The rtl check run alone on the same build and commit
+passed 7 of 7. The cause was not found, and the whole run was not repeated, so run 48 did not
+sign off and the sign-off of release 1.3 remains run 47's. CI passed 11 of 11 at commit a87517f.
+
+Release 1.3 changes three things from release 1.2:
 
 * **Solve after a short VSYNC gap.** A complete field (at least 8 ZONE_H lines and 18,432 `clk`
   cycles) is solved however soon the next VSYNC follows its last pixel. Where the statistics of
@@ -113,7 +125,7 @@ such rule.
 | LEDs on a rise of PIX_RESET | blank latched within one LED frame, once, lit again after the restart | as specified on the RTL, synthesized and routed netlists | testbench +test=jtag +then=pixblank, sign-off bench and gatesim checks |
 | Control outputs after reset | no X (TDO exactly Z) | none; TDO Z at all 18,576 samples | four-state reset simulation (RTL, synthesized and routed) |
 | TopMetal2 spacing | 5 um where wider than 5 um over 50 um | 5.000 um worst | TopMetal2 check |
-| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 40 s; 98.8% lines, 97.9% branches; 27 of 30 and 19 of 20 | sign-off bench, coverage and mutants checks |
+| Testbench, coverage, mutants | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12 in 40 s; 98.8% lines, 97.9% branches; 27 of 30 and 19 of 20; with `+test=dense` (run 48): 12 of 12 in 107 s on a loaded machine, the same coverage and survivors | sign-off bench, coverage and mutants checks |
 | Equivalence | proved | the final netlist proved equal to the synthesized one and to the RTL; the placed netlist with scan is proved through the synthesized one in CI (run 47's CI at commit efbf18b) | sign-off equiv and rtl checks, `make -f tools/tools.mk equivalence-placed` |
 | DRC, LVS | no marker | 0 markers with the kit's extra rules and density; LVS 28 of 28 | sign-off drc and lvs checks |
 
@@ -134,8 +146,14 @@ Limits of what was run, and known weaknesses:
   would, its setup slack is -1.966 ns at slow (integration notes, section Timing at the pins).
 * The gate-level checks run without delays, so lockup-latch hold margins and scan capture are
   not simulated; shift and capture timing is held by the sign-off in those modes.
-* Only the workload run exercises real spread profiles; the other runs use identity spreads and
-  few lit zones to keep SPI table loading short.
+* Only the workload run exercises real spread profiles; the other runs use identity spreads.
+  Every run but `+test=dense` lights one zone in 11 or one in 24, to keep SPI table loading
+  short. `+test=dense` lights every zone with pixel codes of 80 and up and loads coefficients
+  whose 24 couplings are all nonzero, so a neighbour-window position that holds another zone's
+  value changes the solutions seen at the LED and panel pins, unless a clamp hides it; the test
+  first checks that none of the model's 768 zone values for its pictures is at a clamp. It has
+  two pictures, one set of couplings, one zone size (8 x 4) and TARGET_MIX 200, and it runs after
+  `+test=solver` in one run, since the sign-off allows 12.
 * The reset sweeps of +test=resets see LED transfers of zeros only, because every reset clears
   the field valid bits. The random start of that run relies on the simulator's random reset, and
   the testbench gives each asynchronous reset an edge, because the simulator applies one only on
@@ -147,6 +165,10 @@ Limits of what was run, and known weaknesses:
   planted by hand in the new logic, a solve request that never waits and the TAP's `scan_mode`
   and START on the rising TCK edge, were both caught by `+test=gaps` (`scripts/bench_faults.sh`,
   run 47). That script takes one plusarg a run, so it cannot run `+test=gaps +then=spi` as one.
+  A one-line fault in `solver_mac` that leaves window column 2 (dx = 0) holding its old value at
+  a zone row start passes every run but `+test=dense`, which fails on it with 339 errors alone
+  and 347 after `+test=solver` at 8.333 ns (LED frames and panel codes). `scripts/bench_faults.sh`
+  lists it as its sixth fault, and at 6.667 ns it caught all six (run 48).
 * Some checks of the pixel-reset test were never seen to fail, because no fault tried reaches
   them: the LED transfer after a field's VSYNC, the bit gaps inside a cut transfer, a latch after
   fewer than 512 bits, and the test's own guards on its timing. Every other check of that test
@@ -169,8 +191,11 @@ Limits of what was run, and known weaknesses:
   its file list lacks a kit cell model, and with that added it reported errors on the release 1.1
   RTL too. `tb/unit/datapath_tb.sv` follows release 1.3's ports, and `tb/unit/control_tb.sv` was
   not brought to the TAP's falling-edge updates; neither was run.
-* The testbench's 12 runs took 40 s in the sign-off's bench check of run 47, at the plan's
-  40 s; `make test` takes longer on a loaded machine.
+* The testbench's 12 runs took 107 s in the sign-off's bench check of run 48, against the
+  plan's 40 s and the sign-off's advice to stay under 40 s, which it gives as a note. Run 48
+  shared the machine with CI and other testbench runs (a load of about 11 on 15 cores); in run
+  47, without `+test=dense`, they took 40 s. `+test=dense` loads every coefficient word over SPI,
+  which takes most of its time, and makes the gate-level and mutant checks longer.
 * Measured with spares, the freeze-area script asks for a core 1749.8 um wide against the fixed
   1747.2 um (run 47). The freeze rule counts the freeze netlist only, which has no spares, and the placed
   utilization stays under the 60% limit. The heads of chains 0 and 1 are spare `vid_clk` flops,
@@ -183,8 +208,10 @@ Limits of what was run, and known weaknesses:
   value and its enable.
 * CI's time was measured on a 15-core machine shared with other runs, with its thread count set
   to 4, 7 and 8; a machine with only 4 cores was not tried. Most of it is the sign-off's own
-  testbench builds, which each compile one large file on one core (about 50 minutes each in
-  run 47's CI on a loaded machine).
+  testbench builds, whose C++ holds two files of about 13 MB that take one core half an hour or
+  more each on a loaded machine. The sign-off stops a build after 60 minutes, so the bench and
+  coverage steps build on two threads (the function and coverage steps took 2,265 and 2,302 s in
+  CI at commit a87517f). On one thread each, CI at commit 015667f failed both on that time-out.
 * The ECO stage's third round stopped the router's repair with an internal error on both layouts
   of the SPI fence, after the second round had been taken back, so the stage runs two rounds.
 * Each sign-off process holds 9 to 11 GB. With several sign-off runs side by side on a 48 GB
@@ -233,12 +260,13 @@ It uses every core of the machine unless `THREADS` is given, and gives the mutan
 From a fresh clone with an empty HOME and a build folder of its own, on a 15-core machine with
 `THREADS=8`, the four lanes passed in 990 s at commit b7a845b (release 1.1), and all 11 steps
 passed in 3,495 s at commit efbf18b (release 1.3, run 47), while a release run of the sign-off
-shared the machine. The testbench builds of the bench, coverage and function steps, each on one
-core, took most of that time, so CI is over its 20-minute aim on a shared machine.
-`make test` runs the testbench alone (12 runs, 40 s in the sign-off of run 47 and more on a
-loaded machine, after a build of several minutes).
+shared the machine, and in 3,699 s at commit a87517f (run 48), beside a whole sign-off run. The
+testbench builds of the bench, coverage and function steps, on two threads each since commit
+1e431a6, took most of that time, so CI is over its 20-minute aim on a shared machine.
+`make test` runs the testbench alone (12 runs, 107 s in the sign-off of run 48 on a loaded
+machine, after a build of several minutes).
 `make test PERIOD_NS=6.667` runs it at another core clock period, which every time and setting of
-the testbench follows, and `scripts/bench_faults.sh` plants five faults in a copy of the RTL that
+the testbench follows, and `scripts/bench_faults.sh` plants six faults in a copy of the RTL that
 the testbench must catch at 6.667 ns. The gate-level scripts take `--period` as well. `make
 grade-timing` times the routed layout at 6.667 ns, the 150 MHz grade's clock, after `make
 signoff` has extracted it.
