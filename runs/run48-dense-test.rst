@@ -149,8 +149,13 @@ Why the whole run took the second read was not found; its log gives no reason. T
 not repeated on a quiet machine in this session, so run 48 did not sign off, and release 1.3's
 sign-off remains run 47's.
 
-Not run: the release run (``signoff run --release``) on this commit, for lack of time in the
-session; run 47's release run at commit 87257f1 stands for the layout, which is unchanged. The
-functional workload's power run, the own checks and the bad-input cases were not repeated, since
-the layout and its reports are run 47's. The gate-level benches of the own checks were not run
-with the new test.
+A release run (``signoff run --release``, ``-j 12``) started from the project's checkout at
+commit 2032324 at 05:02 on the same build, with the machine otherwise idle. By 05:58 it had passed
+lock, design, size, structure, placement, antenna, grid, parasitics, electrical, corners, slack,
+crossings, equiv, routing and drc, and its rtl check was running on the plain read of the RTL. It
+was then stopped, unfinished, to end the session within its time; it gave no verdict.
+
+Not run: a whole or release run to its end on a quiet machine. Run 47's sign-off and release run
+stand for the layout, whose figures run 48 reproduced. The functional workload's power run, the
+own checks and the bad-input cases were not repeated, since the layout and its reports are run
+47's. The gate-level benches of the own checks were not run with the new test.

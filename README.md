@@ -31,8 +31,9 @@ sign-off again (run 48 at commit 015667f, `runs/run48-dense-test.rst`). It ended
 FAIL**: 28 checks passed, the record check among them with every figure equal to run 47's, and
 the rtl check failed, having compared the netlist with a second read of the RTL whose
 two-dimensional registers found no partners. The rtl check run alone on the same build and commit
-passed 7 of 7. The cause was not found, and the whole run was not repeated, so run 48 did not
-sign off and the sign-off of release 1.3 remains run 47's. CI passed 11 of 11 at commit a87517f.
+passed 7 of 7. The cause was not found. A release run on a quiet machine passed its first 15
+checks and was stopped unfinished, for the session's time. Run 48 therefore did not sign off, and
+the sign-off of release 1.3 remains run 47's. CI passed 11 of 11 at commit a87517f.
 
 Release 1.3 changes three things from release 1.2:
 
